@@ -44,12 +44,45 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 40 "$count input ports buffered"
 
+# SLEW AND CAPACITANCE
+# Buffers that legalization moved away from their nets, and the route's
+# detours, leave slews over the limit after global route (74 pins at the
+# top in T5, up to 523 ps), so repair_design runs again on the extracted
+# routes. Its new buffers move in legalization, and a resized cell has new
+# pin shapes, so the nets of both lose their wires below.
+set movable {}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_design} message]} {
+  utl::warn FLW 44 "repair_design: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend movable $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+utl::info FLW 45 "[llength $movable] cells added or resized for slew and capacitance"
+
 # LEGALIZE
 # Only the new cells move: every other cell is locked while the placer runs,
 # because moving a routed cell would break its wires.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco_port_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_port_* [$inst getName]] && $inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -97,6 +130,5 @@ write_db $results/5_3_eco.odb
 
 # REPORT
 # Extraction drops the router's patches, so it comes after the database is written.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_clock_reports $results/reports/5_3_eco.rpt

@@ -58,7 +58,7 @@ for {set pass 0} {$pass < $design_passes} {incr pass} {
 # Each move is routed again before it is timed, so setup repair here takes
 # only the worst tenth of the failing endpoints.
 repair_timing -setup -repair_tns 10
-set hold_margin 10
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 10}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -179,7 +179,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 # instances, so the limit is raised.
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $max_displacement

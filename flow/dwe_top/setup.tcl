@@ -45,7 +45,17 @@ set clock_layers M4-M7
 set route_adjustments {M2 0.2 M3-M7 0.1}  ;# the top is sparse, and its partition pin faces need every track
 set repair_design_passes 2          ;# the second mends the slew of long-wire buffers moved off the partitions
 
+# HOLD
+# A scan hop between two clock gates' branches met hold by 3 to 6 ps at FF
+# before repair, beyond the 8 ps of hold uncertainty that the SDC already
+# holds, so a repair margin of 12 ps gave nearly every one of the 3,900
+# scan inputs a buffer (5,057, a third of the top's cell area, most of them
+# in the spine). The margin only has to cover the change from estimated to
+# extracted wires on those short nets.
+set cts_hold_margin 4
+set route_hold_margin 4
+
 # PLACEMENT
-set place_density 0.50
+set place_density 0.35              ;# the dispatcher and reorder buffer are select trees with 32-sink nets; at 0.50 their rows jammed M2
 set max_displacement {100 100}      ;# um, so that a cell beside a partition can reach the spine
 set random_seed 42
