@@ -195,6 +195,21 @@ level. The setup's port-register skew comes from the mesh loader's port
 registers, which sit 73 ps behind the mean on the slow corner, and its clock
 slew from 33 leaf pins in the cells unit; both are for the next tree.
 
+Read later on setup's final database (SS, its own SPEF), the late port
+registers share one leaf with a mesh-row SRAM's clock pin: the macro clock
+is taken off before the tree is built and joined afterwards to the nearest
+leaf net (``attach_macro_clocks``), and that leaf,
+``clknet_leaf_13_clk_regs``, now drives ``u_loader.buffer[0].u_row.u_macro``
+and nine ``u_loader.mesh_data_q`` registers, 29 fF of pins. Its BUFx8 takes
+78.6 ps, against 25 to 40 ps for the leaves around it::
+
+     38.1  284.2 ^ clkbuf_2_1__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     78.6  362.8 ^ clkbuf_leaf_13_clk_regs/Y (BUFx8_ASAP7_75t_L)
+      3.3  366.1 ^ u_loader.mesh_data_q[48]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The macros' clock pins need leaves of their own, or a leaf without port
+registers, at the next tree; setup's database and views are unchanged.
+
 The scan shift simulation passed on both final netlists (lane 2 chains of
 1,213 flops, setup 2 chains of 5,454, every scan flop in a chain, every clock
 gate enabled in shift), and so did the four-state reset simulation (lane 5

@@ -141,3 +141,23 @@ row says so).
      - 0 (M2 0.2, above 0.1)
      - 17,238 router markers after the first pass, 5,848 after the second (110 minutes)
      - 5,057 hold buffers at the tree, 226 at global route; 50 slew violations left
+   * - T5b
+     - ``dwe_top``
+     - as T4; density 0.28, hold margin 4 ps, global-route adjustments 0.4 on M2 and 0.2 on M3
+     - global route (stopped after repair)
+     - not read
+     - not read
+     - 3,204 hold buffers at the tree
+     - 0 before repair; GRT-0116 (congestion) in the incremental route after repair
+     - not run
+     - dropped for T5
+   * - T5
+     - ``dwe_top``
+     - as T4; density 0.35, hold margin 4 ps at the tree and global route
+     - detailed routing, seven passes (still running when recorded)
+     - +2.0 (global route)
+     - 0
+     - +3.8 (global route)
+     - 0 (M2 0.2, above 0.1)
+     - 14,256 router markers after the first pass, 3,506, 2,917, 285, 69, 8, 7 after the next six (145 minutes)
+     - 3,226 hold buffers at the tree; 74 slew violations left at global route

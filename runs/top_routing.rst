@@ -215,3 +215,81 @@ on scan-in pins. The next pass has to take cells out of it: give the top's
 logic room beside the spine (the L has about 45% unused), cut the shift-path
 hold buffers, or make the spine taller; global route's 0.2 adjustment on M2
 hides this crowding.
+
+Spread spine and fewer hold buffers (T5)
+----------------------------------------
+
+Two causes of T4's crowding were read from its databases:
+
+- Density. At global route the spine's 25 um bins from x = 50 to 300 um
+  held cells at 0.43 to 0.57 of their area (T4's ``5_1_global.odb``). The
+  marker nets there are the select nets of the dispatcher's and reorder
+  buffer's read trees: repair buffers driving 24 to 33 AO221 inputs over
+  40 to 120 um (``net4930``, ``net5193``, ``net3906``).
+- Hold buffers. 3,661 of T4's 5,283 hold buffers stood in the spine. A
+  scan hop between two clock gates' branches met hold at FF by 3 to 6 ps
+  before its buffer (for example ``u_reorder.g_entry[4].stored[28]`` into
+  ``g_entry[12].stored[28]/SI``: 18.7 ps with a 15.2 ps buffer), on top of
+  the SDC's 8 ps of hold uncertainty, and the repair margin was 12 ps.
+
+T5 places at a density of 0.35 in place of 0.50 and repairs hold with a
+margin of 4 ps at the tree and at global route. A side run (T5b) with a
+density of 0.28 and global-route adjustments of 0.4 on M2 and 0.2 on M3
+routed with no overflow at first, but its incremental route after repair
+stopped with congestion (GRT-0116), so it was dropped.
+
+.. list-table:: T4 against T5, same netlist and partition views
+   :header-rows: 1
+
+   * - 
+     - T4
+     - T5
+   * - spine density, x 50 to 300 um
+     - 0.43 to 0.57 (global route)
+     - 0.26 to 0.33 (placement, before hold buffers)
+   * - hold endpoints before repair (FF)
+     - 5,444 at T3 (-147.1 ps)
+     - 2,089 (-140.6 ps, a miss-arbiter scan input)
+   * - hold buffers
+     - 5,057
+     - 3,226
+   * - global route: overflow, wirelength
+     - 0, 384,710 um
+     - 0, 402,201 um
+   * - global route after repair: setup / hold (SS / FF)
+     - -60.6 / +9.4 ps
+     - +2.0 / +3.8 ps
+   * - slew pins over 320 ps after repair
+     - 50
+     - 74 (worst 523 ps, a pixel output buffer fed over 226 um)
+   * - router markers after the first pass
+     - 17,238 (30 minutes)
+     - 14,256 (24 minutes)
+   * - router markers after the second pass
+     - 5,848 (80 minutes)
+     - 3,506 (36 minutes)
+
+T5's detailed route ran on 14 threads (``5_2_route.odb.log``):
+
+.. code-block:: text
+
+    pass  markers  minutes
+    0     14,256   24
+    1      3,506   36
+    2      2,917   27
+    3        285   16
+    4         69   10
+    5          8   20   (first guides-tiles pass; about one core busy)
+    6          7   12
+
+The router's later passes run on about one core (cpu time equal to elapsed
+time), so a run that keeps a handful of markers takes about ten minutes a
+pass up to its 64th. The run was still going when this record was written,
+and no routed database had been written yet. The top's router now ends
+after pass 7 (``route_end_iter``), and the ECO stage routes the nets named
+in its marker report again.
+
+The slew misses left after global route are long wires whose buffers
+legalization moved off the partitions, and four-lane broadcast nets
+(``lane_fp_b_data[53]``: an INVx3 with 61 fF). The ECO stage now runs
+``repair_design`` on the extracted routes and routes the touched nets again.

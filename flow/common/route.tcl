@@ -17,7 +17,10 @@ set legalize [expr {[info exists max_displacement] ? [list -max_displacement $ma
 
 # DETAILED ROUTE
 if {$step eq "detail"} {
-  detailed_route -output_drc $results/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  # A level may end the router earlier and leave its last markers to the ECO
+  # stage, which routes the marked nets again.
+  set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
+  detailed_route -output_drc $results/reports/5_route_drc.rpt -droute_end_iter $end_iter -verbose 1
   write_db $results/5_2_route.odb
   exit
 }

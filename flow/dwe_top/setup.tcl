@@ -44,6 +44,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2 0.2 M3-M7 0.1}  ;# the top is sparse, and its partition pin faces need every track
 set repair_design_passes 2          ;# the second mends the slew of long-wire buffers moved off the partitions
+set route_end_iter 7                ;# T5 had 7 markers after pass 6; later passes run on one core, ten minutes each
 
 # HOLD
 # A scan hop between two clock gates' branches met hold by 3 to 6 ps at FF

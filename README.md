@@ -25,17 +25,19 @@ routed, filled and streamed to GDS, and each has had a whole `signoff run`
 in both modes after that change: the lane is OPEN with 25 checks passed
 (routing, electrical open), setup OPEN with 24 (routing, drc, clocks open).
 The top is placed, its partitions' clock pins hang on a trunk of their own,
-and it is globally routed and repaired with no overflow (run T4). Its
-detailed route went from 17,238 to 5,848 markers in two passes (110
-minutes) and was stopped, so the top has no routed database, GDS or whole
-sign-off run, and flat timing of the hierarchy has not run. Its first
-router pass put 96% of its markers in the spine, where the top's logic and
-about 5,000 scan hold buffers crowd M2 (`runs/top_routing.rst`). Every miss
-stands in `signoff/pending` with its figure.
+and it is globally routed and repaired with no overflow and timing met
+(run T5: +2.0 ps setup, +3.8 ps hold). T5 spread the spine's logic and cut
+its scan hold buffers from 5,057 to 3,226, after T4's router markers were
+found crowded there. T5's detailed route went from 14,256 markers after its
+first pass to 7 after its seventh (145 minutes), and its later passes run
+on about one core; it had written no database when this was landed, so the
+top still has no routed database, GDS or whole sign-off run, and flat timing
+of the hierarchy has not run (`runs/top_routing.rst`). Every miss stands in
+`signoff/pending` with its figure.
 
 The partitions' figures come from databases built by the flow files of
 commit `b0ef808`, and their sign-off runs from commit `fb31896`; the top's
-from commit `54342c0`. Sign-off figures are also in `runs/signoff.csv`.
+from commit `c59b9b9` (T5). Sign-off figures are also in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,9 +57,9 @@ from commit `54342c0`. Sign-off figures are also in `runs/signoff.csv`.
 | setup setup and hold slack, extracted | 0 | +19.2 ps (SS), +5.6 ps (FF) | S4 sign-off |
 | setup port-register skew (SS) | 47.2 ps (5% of the period) | 73.6 ps, open | S4 sign-off |
 | setup static IR drop | 0.5% | 0.44% | S4 sign-off |
-| top setup and hold slack | 0 | +8.9 and +12.0 ps after the tree; -60.6 and +9.4 ps at global route | T4 |
-| top global route | 0 overflow | 0, with 50 slew violations left | T4 |
-| top detailed route | 0 markers | 5,848 after two passes, stopped | T4 |
+| top setup and hold slack | 0 | +30.3 and +4.0 ps after the tree; +2.0 and +3.8 ps at global route | T5 |
+| top global route | 0 overflow | 0, with 74 slew violations left | T5 |
+| top detailed route | 0 markers | 7 after seven passes, still running at landing | T5 |
 | starting utilization | lane 44%, setup 52% | 43.9%, 52.1% | P2, S2 |
 | SLVT share | 25% of cells | lane 10.9%, setup 8.3% | `make check-targets` on L4, S4 |
 | plain channels between partitions | 10 um | 4.32 um between partitions; the top's unused area is listed open | T2 floorplan |
