@@ -165,7 +165,7 @@ check-floorplan: dwe_lane.check
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/2_floorplan.odb \
   $(FLOW_BUILD)/$(level)/3_1_global.odb $(FLOW_BUILD)/$(level)/3_place.odb \
   $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco.odb \
-  $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef klayout.lyt,$(FLOW_BUILD)/$(level)/$(name)))
+  $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds klayout.lyt,$(FLOW_BUILD)/$(level)/$(name)))
 
 .PHONY: FORCE
 FORCE:

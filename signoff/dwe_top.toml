@@ -60,3 +60,45 @@ reason = "bus a carries only even tags at SETUP_PIXELS = 2, so its odd-tag arm (
 module = "dwe_dispatch"
 text = ["record_flags[1] <= tag_b[0] ?"]
 reason = "bus b carries only odd tags at SETUP_PIXELS = 2, so its even-tag arm (first-of-line and first-of-frame flags) is never selected by any input"
+
+# PORT BITS THAT THE INTERFACE RESERVES
+
+[[allow]]
+what = "constant_output"
+names = ["req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[32]", "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]"]
+reason = "tile-request bits [47:27] are reserved and driven 0 (interface specification, tile requests)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has a field above bit 28, and other bits read 0 (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register block decodes only ahb_haddr[7:2]; ahb_hsel selects it (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "ahb_hburst and ahb_hprot are not read: each beat of a burst is taken as a single transfer (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only ahb_htrans[1] is read: it is 1 for NONSEQ and SEQ, the transfers that are taken, and 0 for IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "register bits with no field ignore writes (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
+reason = "fill-beat bits [255:252] are reserved and not read (interface specification, tile fill beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_data[49]", "mesh_data[50]", "mesh_data[51]", "mesh_data[52]", "mesh_data[53]", "mesh_data[54]", "mesh_data[55]", "mesh_data[56]", "mesh_data[57]", "mesh_data[58]", "mesh_data[59]", "mesh_data[60]", "mesh_data[61]", "mesh_data[62]", "mesh_data[63]"]
+reason = "mesh-node bits [63:49] are reserved, driven 0 by the source and not read (interface specification, mesh nodes)"

@@ -19,6 +19,25 @@ global_connect
 check_placement -verbose
 check_supply_pins
 
+# NAMES
+# insert_buffer numbers a buffer and its new net alike, so a clock branch's
+# buffer and net can share a name, which a Verilog netlist does not allow
+# (the top's clk_branch_* in T5). Such a net is renamed; its wires stay.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+utl::info FLW 70 "$renamed nets renamed apart from instances"
+
 # VIEWS
 write_db $results/6_final.odb
 write_def $results/6_final.def
