@@ -154,10 +154,10 @@ row says so).
    * - T5
      - ``dwe_top``
      - as T4; density 0.35, hold margin 4 ps at the tree and global route
-     - detailed routing, seven passes (still running when recorded)
-     - +2.0 (global route)
-     - 0
-     - +3.8 (global route)
+     - GDS (final from the detailed route, no ECO stage); flat timing; whole sign-off run
+     - +2.0 (global route); -55.8 flat, extracted
+     - 0 (global route); -708.0 flat
+     - +3.8 (global route); -13.6 flat at FF
      - 0 (M2 0.2, above 0.1)
-     - 14,256 router markers after the first pass, 3,506, 2,917, 285, 69, 8, 7 after the next six (145 minutes)
+     - 0 router markers after eight passes (14,256 after the first; 173 minutes)
      - 3,226 hold buffers at the tree; 74 slew violations left at global route

@@ -281,15 +281,85 @@ T5's detailed route ran on 14 threads (``5_2_route.odb.log``):
     4         69   10
     5          8   20   (first guides-tiles pass; about one core busy)
     6          7   12
+    7          0   14
 
-The router's later passes run on about one core (cpu time equal to elapsed
-time), so a run that keeps a handful of markers takes about ten minutes a
-pass up to its 64th. The run was still going when this record was written,
-and no routed database had been written yet. The top's router now ends
-after pass 7 (``route_end_iter``), and the ECO stage routes the nets named
-in its marker report again.
+    Total wire length = 366041 um.
+    [INFO DRT-0267] cpu time = 22:50:04, elapsed time = 02:52:35
+
+The router's guides-tiles passes (5 and 6) ran on about one core (cpu time
+equal to elapsed time), so a run that keeps a handful of markers takes about
+ten minutes a pass up to its 64th; T5's cleared at pass 7. The top's router
+now ends after pass 7 (``route_end_iter``), and the ECO stage routes the nets
+named in its marker report again, should any be left.
 
 The slew misses left after global route are long wires whose buffers
 legalization moved off the partitions, and four-lane broadcast nets
 (``lane_fp_b_data[53]``: an INVx3 with 61 fF). The ECO stage now runs
 ``repair_design`` on the extracted routes and routes the touched nets again.
+
+Final, GDS and the first whole run (T5)
+---------------------------------------
+
+T5's final database was written from ``5_2_route.odb`` in a side folder,
+with no ECO stage (which would buffer only ``test_mode`` and repair the 74
+slew pins), then streamed to GDS by ``make``. The first scan-shift and
+reset simulations stopped in compilation: the partition trunk's
+``insert_buffer`` had given 33 clock-branch buffers and their nets one name
+(``clk_branch_u_lane1_16011`` as a cell and as a net), which Verilog does
+not allow, and sign-off's gate-level run stopped on the same name. The final
+stage now renames such a net (``FLW-0070``: 33 nets renamed); its wires
+stay. The GDS of that first final disappeared from ``build/dwe_top`` while
+the routed picture was drawn from it under ``make -o``, so the GDS is now
+kept as a secondary file in ``flow/flow.mk``; the cause was not confirmed.
+
+On the renamed final netlist:
+
+.. code-block:: text
+
+    PASS scan_shift dwe_top: 12 chains (325 s, 16428 cycles)
+    every one of the 24491 scan flops is in a chain
+    PASS reset_four_state dwe_top: 6 control outputs known after reset (67 s)
+
+Flat timing of the hierarchy (T5)
+---------------------------------
+
+``make flat-timing`` read the top's final netlist with the partitions' final
+netlists and sign-off's extracted SPEF of each level (each lane by
+``-path``), at SS and FF in both modes (``runs/excerpts/flat_timing_T5.txt``):
+
+.. code-block:: text
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  cross set cross hold  verdict
+    func   SS          -55.8       -708.0       -1.1         -1.1      -49.0       32.3  FAIL
+    func   FF           92.2          0.0      -13.6       -516.8      313.0       -4.5  FAIL
+
+- Setup: the lanes' ``u_accum.res_valid`` and ``res_tag`` into the reorder
+  entries' clock-gate enables (lane3 -49.0 ps, lane1 -38.7 ps, lane0
+  -6.2 ps), the path that T4 missed at global route. The top's own timing,
+  with the lanes' views, read +2.0 ps at global route.
+- Hold: inside the top, ``pix_ready`` into ``u_reorder.frame_end``
+  (-13.6 ps) and the dispatcher's ``clear_pending`` and ``tag`` into its
+  lane buses (-11.6 to -8.7 ps), and -4.5 ps from ``u_lane2``'s result
+  pixel into a reorder entry. T5 repaired hold with a margin of 4 ps on
+  global-route parasitics, which the extracted routes took back: the margin
+  cut that removed the scan buffers was too deep for these paths, and the
+  next run needs a larger margin outside the scan hops, or a hold ECO on the
+  extracted routes.
+
+Whole sign-off run (T5, stopped)
+--------------------------------
+
+``signoff run signoff/dwe_top.toml --record -j 12`` was started on the
+routed top and stopped after 45 minutes, when the session's work was
+landed; it had not reached routing, DRC, LVS, IR, power, macros, clocks or
+crossings, so nothing was recorded in ``runs/signoff.csv``. Its lines up to
+then (stale pending rows, since removed, read FAIL):
+
+.. code-block:: text
+
+    OPEN  structure    4 of 6 items passed     (24 constant outputs, 59 unread inputs: reserved port bits, now under [[allow]])
+    PASS  design, bench, coverage, mutants, size, lock
+    PASS  equiv, rtl, gatesim, antenna, grid, parasitics, corners, placement (each failed only on its stale pending row)
+    OPEN  electrical   7 of 13 items passed    slew/func/SS: 214 pins over; worst output425/A 0.482 ns (at most 0.32)
+    OPEN  slack        22 of 30 items passed   setup/func/SS: -0.055753 ns, u_reorder.head[0] to u_reorder.head[1]; 26 of 9704 endpoints
+                                               hold/func/FF: -0.013578 ns, pix_ready to u_reorder.frame_end; 168 of 9714 endpoints

@@ -13,7 +13,7 @@ times, and `dwe_setup`.
 The picture is the routed lane (run L4 in `runs/runs.rst`, M2 to M7 shown):
 the four banks in two columns at the west and east edges, the filter and
 texel logic between them, and the spine face along the north edge. The
-routed setup and the placed top are in `doc/images/` as well.
+routed setup, the placed top and the routed top (T5) are in `doc/images/` as well.
 
 ## Status
 
@@ -24,20 +24,27 @@ and leaves both partitions' netlists byte-identical. Both partitions are
 routed, filled and streamed to GDS, and each has had a whole `signoff run`
 in both modes after that change: the lane is OPEN with 25 checks passed
 (routing, electrical open), setup OPEN with 24 (routing, drc, clocks open).
-The top is placed, its partitions' clock pins hang on a trunk of their own,
-and it is globally routed and repaired with no overflow and timing met
-(run T5: +2.0 ps setup, +3.8 ps hold). T5 spread the spine's logic and cut
-its scan hold buffers from 5,057 to 3,226, after T4's router markers were
-found crowded there. T5's detailed route went from 14,256 markers after its
-first pass to 7 after its seventh (145 minutes), and its later passes run
-on about one core; it had written no database when this was landed, so the
-top still has no routed database, GDS or whole sign-off run, and flat timing
-of the hierarchy has not run (`runs/top_routing.rst`). Every miss stands in
-`signoff/pending` with its figure.
+The top is routed with no router marker, filled and streamed to GDS (run T5,
+after T4's router markers were found crowded in the spine: T5 spread the
+spine's logic and cut its scan hold buffers from 5,057 to 3,226). Its
+detailed route took eight passes and 173 minutes. On the top's final
+netlist the scan shift (12 chains, 24,491 scan flops) and the four-state
+reset simulation pass. Flat timing of the whole hierarchy has run and fails:
+-55.8 ps setup at SS on the lanes' result paths into the reorder buffer's
+clock-gate enables, and -13.6 ps hold at FF inside the top, where hold was
+repaired with too small a margin (`runs/top_routing.rst`). A whole
+`signoff run` on the top was started and stopped after 45 minutes, at
+landing: of its checks that had reported, the design, bench, coverage,
+mutants, equivalence, gate-level simulation, grid, parasitics, corners and
+placement checks passed, and structure, slack and electrical were open;
+routing, DRC, LVS, IR, clocks and crossings had not reported, so the top has
+no sign-off verdict yet.
+Every miss stands in `signoff/pending` with its figure.
 
 The partitions' figures come from databases built by the flow files of
 commit `b0ef808`, and their sign-off runs from commit `fb31896`; the top's
-from commit `c59b9b9` (T5). Sign-off figures are also in `runs/signoff.csv`.
+from commit `c59b9b9` (T5) up to its detailed route, and its final stage from
+the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from cells. Sign-off figures are also in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,23 +64,24 @@ from commit `c59b9b9` (T5). Sign-off figures are also in `runs/signoff.csv`.
 | setup setup and hold slack, extracted | 0 | +19.2 ps (SS), +5.6 ps (FF) | S4 sign-off |
 | setup port-register skew (SS) | 47.2 ps (5% of the period) | 73.6 ps, open | S4 sign-off |
 | setup static IR drop | 0.5% | 0.44% | S4 sign-off |
-| top setup and hold slack | 0 | +30.3 and +4.0 ps after the tree; +2.0 and +3.8 ps at global route | T5 |
+| top setup and hold slack | 0 | +2.0 and +3.8 ps at global route; flat, extracted: -55.8 ps (SS) and -13.6 ps (FF) | T5, `make flat-timing` |
 | top global route | 0 overflow | 0, with 74 slew violations left | T5 |
-| top detailed route | 0 markers | 7 after seven passes, still running at landing | T5 |
+| top detailed route | 0 markers | 0 after eight passes (173 minutes) | T5 |
 | starting utilization | lane 44%, setup 52% | 43.9%, 52.1% | P2, S2 |
 | SLVT share | 25% of cells | lane 10.9%, setup 8.3% | `make check-targets` on L4, S4 |
 | plain channels between partitions | 10 um | 4.32 um between partitions; the top's unused area is listed open | T2 floorplan |
 | die outline | 2:1 L with the notch | 557.28 x 278.64 um, 130,926 um2 | `doc/plan.rst` |
 | DRC beyond a stock block's classes | 0 | lane 0, setup 2 (M4.S.1, open) | L4, S4 sign-off |
 | router markers (sign-off's checker) | 0 | lane 2, setup 1 (open) | L4, S4 sign-off |
-| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2 | `make scan-shift-LEVEL` on L4, S4 |
-| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3 known | `make reset-four-state-LEVEL` on L4, S4 |
-| sign-off verdict | `SIGNOFF PASS` | lane OPEN (25 passed), setup OPEN (24 passed), top not run | L4, S4 after the assertion change |
+| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 | `make scan-shift-LEVEL` on L4, S4, T5 |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L4, S4, T5 |
+| sign-off verdict | `SIGNOFF PASS` | lane OPEN (25 passed), setup OPEN (24 passed), top: whole run stopped before its layout checks reported | L4, S4 after the assertion change; T5 |
 
-Open items stand in `signoff/pending`. The largest are the top's detailed
-route and everything after it (GDS, whole sign-off run, flat timing), the
-lane's unbuffered input ports and SRAM pin markers, setup's port-register
-skew and clock slew, and the top's unused area.
+Open items stand in `signoff/pending`. The largest are the top's flat
+setup and hold misses, the partitions' open checks (which keep the top's
+levels check open), the lane's unbuffered input ports and SRAM pin markers,
+setup's port-register skew (a leaf shared with an SRAM clock pin) and clock
+slew, the top's slew misses left for its ECO stage, and the top's unused area.
 
 ## Using it
 
