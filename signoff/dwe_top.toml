@@ -102,3 +102,34 @@ reason = "fill-beat bits [255:252] are reserved and not read (interface specific
 what = "unread_input"
 names = ["mesh_data[49]", "mesh_data[50]", "mesh_data[51]", "mesh_data[52]", "mesh_data[53]", "mesh_data[54]", "mesh_data[55]", "mesh_data[56]", "mesh_data[57]", "mesh_data[58]", "mesh_data[59]", "mesh_data[60]", "mesh_data[61]", "mesh_data[62]", "mesh_data[63]"]
 reason = "mesh-node bits [63:49] are reserved, driven 0 by the source and not read (interface specification, mesh nodes)"
+
+# CLOCK-DOMAIN CROSSINGS
+# hclk is asynchronous to clk (plan, Clock trees; interface, Clocks and top
+# ports). Configuration and status cross by a four-phase request and
+# acknowledge through dwe_sync, with the data held in a snapshot register
+# (interface, Configuration crossing).
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_sync.stage1"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and reaches only the reset synchronizer of dwe_reset_control, which synchronizes both edges (interface, Clocks and top ports)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_send.req", "u_config_receive.ack", "u_status_send.req", "u_status_receive.ack", "u_reset_control.core_in_reset"]
+reason = "the request and acknowledge of the configuration and status handshakes, and the core-out-of-reset level that restarts the configuration transfer, each enter a two-stage dwe_sync in the other clock (interface, Configuration crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_send.snapshot", "u_status_send.snapshot"]
+to = ["u_config_receive.data", "u_status_receive.data"]
+reason = "the snapshot changes only while the handshake is idle; the receiving data register's clock gate opens only on the synchronized request before it is acknowledged (interface, Configuration crossing)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_setup.scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en at 0, so no scan flop selects its scan input, and scan_in reaches only the partitions' chain inputs; its setup is not checked in this mode (dwe_top.func.sdc)"
