@@ -40,7 +40,7 @@ $(call stamp,$(FLOW_BUILD)/$(1)/3_place.sha256,$(FLOW_BUILD)/$(1)/2_floorplan.sh
 $(call stamp,$(FLOW_BUILD)/$(1)/4_clock.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 \
   flow/$(1)/clock.tcl flow/common/clock_procs.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/5_route.sha256,$(FLOW_BUILD)/$(1)/4_clock.sha256 flow/common/route.tcl)
-$(call stamp,$(FLOW_BUILD)/$(1)/5_3_eco.sha256,$(FLOW_BUILD)/$(1)/5_route.sha256 flow/common/eco.tcl)
+$(call stamp,$(FLOW_BUILD)/$(1)/5_3_eco.sha256,$(FLOW_BUILD)/$(1)/5_route.sha256 flow/common/eco_extract.tcl flow/common/eco.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/6_final.sha256,$(FLOW_BUILD)/$(1)/5_3_eco.sha256 flow/common/final.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/image.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/image.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/report.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/report.tcl)
@@ -80,9 +80,13 @@ $(FLOW_BUILD)/%/5_1_global.odb: $(FLOW_BUILD)/%/5_route.sha256 $(FLOW_BUILD)/%/4
 $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/5_route.sha256 $(FLOW_BUILD)/%/5_1_global.odb
 	$(call run_openroad,flow/common/route.tcl,$*,DESIGN=$* ROUTE_STEP=detail ROUTE_THREADS=$(ROUTE_THREADS))
 
-# The last misses are mended on the routed database: buffers at unbuffered
-# input ports, slew repair on the extracted nets, and nets with router markers.
-$(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_route.odb
+# The last misses are mended on the routed database, timed on its extracted
+# parasitics: buffers at unbuffered input ports, slew, setup and hold repair,
+# and nets with router markers.
+$(FLOW_BUILD)/%/5_3_eco_input.spef: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_route.odb
+	$(call run_openroad,flow/common/eco_extract.tcl,$*,DESIGN=$*)
+
+$(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_route.odb $(FLOW_BUILD)/%/5_3_eco_input.spef
 	$(call run_openroad,flow/common/eco.tcl,$*,DESIGN=$* ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef &: $(FLOW_BUILD)/%/6_final.sha256 \
@@ -164,7 +168,7 @@ check-floorplan: dwe_lane.check
 .DELETE_ON_ERROR:
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/2_floorplan.odb \
   $(FLOW_BUILD)/$(level)/3_1_global.odb $(FLOW_BUILD)/$(level)/3_place.odb \
-  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco.odb \
+  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco_input.spef $(FLOW_BUILD)/$(level)/5_3_eco.odb \
   $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds klayout.lyt,$(FLOW_BUILD)/$(level)/$(name)))
 
 .PHONY: FORCE

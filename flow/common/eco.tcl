@@ -16,6 +16,10 @@ set legalize [expr {[info exists max_displacement] ? [list -max_displacement $ma
 
 global_route -start_incremental
 
+proc net_pin_names {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
 # PORT BUFFERS
 # Every input that switches must meet a buffer first. Placement buffers only
 # the ports whose nets it repairs, so the rest get one here, at the pin.
@@ -51,8 +55,13 @@ utl::info FLW 40 "$count input ports buffered"
 # routes. Its new buffers move in legalization, and a resized cell has new
 # pin shapes, so the nets of both lose their wires below.
 set movable {}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routes' parasitics come from eco_extract.tcl, in a session of its own
+# (extraction in this one would rewrite the wires). Nets that the repairs
+# change are estimated from placement, so that source is set first.
+estimate_parasitics -placement
+read_spef $results/5_3_eco_input.spef
+report_worst_slack -max
+report_worst_slack -min
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -62,6 +71,42 @@ if {[catch {repair_design} message]} {
   utl::warn FLW 44 "repair_design: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
+
+# SETUP AND HOLD
+# Hold was repaired on estimated wires with a small margin, which the
+# extracted routes took back at the top (T5: -13.6 ps at FF, 168 endpoints),
+# and setup paths with long routed wires missed by up to 55.8 ps at SS. Both
+# are repaired again here on the extracted routes. Pin swaps and gate clones
+# would move loads between routed nets without changing a master, so they
+# are left out; every net whose pins differ afterwards loses its wires below.
+set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 6}]
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set pins_before [$net getName] [net_pin_names $net]
+  }
+}
+if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 100} message]} {
+  utl::warn FLW 46 "repair_timing -setup: $message"
+}
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin} message]} {
+  utl::warn FLW 47 "repair_timing -hold: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pin_names $net]} {
+    lappend touched $name
+    incr changed
+  }
+}
+utl::info FLW 48 "$changed nets changed their pins in timing repair"
+report_worst_slack -max
+report_worst_slack -min
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -75,14 +120,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 45 "[llength $movable] cells added or resized for slew and capacitance"
+utl::info FLW 45 "[llength $movable] cells added or resized for slew, capacitance and timing"
+set is_movable {}
+foreach inst $movable {
+  dict set is_movable [$inst getName] 1
+}
 
 # LEGALIZE
 # Only the new cells move: every other cell is locked while the placer runs,
 # because moving a routed cell would break its wires.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco_port_* [$inst getName]] && $inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_port_* [$inst getName]] && ![dict exists $is_movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -130,5 +179,10 @@ write_db $results/5_3_eco.odb
 
 # REPORT
 # Extraction drops the router's patches, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_3_eco_output.spef
+read_spef $results/5_3_eco_output.spef
+report_worst_slack -max
+report_worst_slack -min
 write_clock_reports $results/reports/5_3_eco.rpt
