@@ -139,6 +139,20 @@ passes and its report written, showed two faults:
   ``read_data\[60\]`` as the database holds it, and the script looked the
   name up without its escapes. The lookup is fixed.
 
+A third lane ECO (run L5, in a side folder on L4's routed database) had its
+extraction in a session of its own (``flow/common/eco_extract.tcl``), and
+repaired setup and hold on the extracted routes as well. Its timer read
++8.53 ps of setup slack, as sign-off did for L4 (+8.5), and -1.59 ps of
+hold (sign-off: +1.0 ps); hold repair to a 6 ps margin changed 14 cells, and
+six ports got buffers. The nets of 59 cells beside moved cells were routed
+again too. The router had 336 markers after its first pass and 199 after its
+second, then stopped in its third with DRT-1231 (no access point) on
+``u_tags.g_slot[2].stored_tag[0]/SE``, a scan-enable pin, as the top's
+ECO had on its first attempt. The 199 markers after two passes match the
+198 of the diagnostic run above, so the extraction was not their cause; no
+DRC report was written before the stop, so they were not read. The lane's
+GDS, views and sign-off run remain L4's.
+
 The lane's six unbuffered ports are better buffered at placement, as the
 top's are, so that its next rebuild needs no ECO for them; that moves the
 lane's placement and waits for that rebuild.

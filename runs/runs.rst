@@ -154,10 +154,30 @@ row says so).
    * - T5
      - ``dwe_top``
      - as T4; density 0.35, hold margin 4 ps at the tree and global route
-     - GDS (final from the detailed route, no ECO stage); flat timing; whole sign-off run
+     - GDS (final from the detailed route, no ECO stage); flat timing; whole sign-off run: SIGNOFF FAIL, 16 passed; open crossings (entries added after it), IR (VSS 12.1%), DRC (setup's 2 M4.S.1), slack, clocks, electrical, levels
      - +2.0 (global route); -55.8 flat, extracted
      - 0 (global route); -708.0 flat
      - +3.8 (global route); -13.6 flat at FF
      - 0 (M2 0.2, above 0.1)
      - 0 router markers after eight passes (14,256 after the first; 173 minutes)
      - 3,226 hold buffers at the tree; 74 slew violations left at global route
+   * - T6
+     - ``dwe_top``
+     - T5's routed database, ECO stage on its extracted routes (slew, setup, hold with a 6 ps margin)
+     - ECO repair done; ECO detailed route in its second pass at landing
+     - -55.75 before, +0.50 after repair (ECO session, extracted)
+     - not read
+     - -38.74 before, +6.00 after repair (ECO session; sign-off read -13.6 on T5)
+     - not run
+     - 19,046 router markers after the first pass (48 minutes, 8 threads)
+     - 25 slew buffers, 106 resized, 58 hold buffers, 1 buffer removed
+   * - L5
+     - ``dwe_lane``
+     - L4's routed database, ECO stage with its extraction in a session of its own
+     - ECO repair done; ECO detailed route stopped in its third pass (DRT-1231 on a scan-enable pin)
+     - +8.53 (ECO session, extracted; unchanged by repair)
+     - not read
+     - -1.59 before, +6.29 after repair (ECO session)
+     - not run
+     - 336 router markers after the first pass (24 minutes, 4 threads), 199 after the second
+     - 6 port buffers, 14 cells added or resized; GDS, views and sign-off remain L4's

@@ -31,3 +31,20 @@ dwe_setup,setup_slack_ns,0.019154
 dwe_setup,synth_cells,62362
 dwe_setup,timed_endpoints,44534
 dwe_setup,wire_length_um,259304
+dwe_top,bench_aniso4_pixels_per_kcycle,1000
+dwe_top,bench_aniso4_probes_per_kcycle,4000
+dwe_top,bench_cycles,27434
+dwe_top,bench_hit_pixels_per_kcycle,2000
+dwe_top,cell_area_um2,3008.12
+dwe_top,core_area_um2,151688
+dwe_top,die_area_um2,155280
+dwe_top,excepted_endpoints,388
+dwe_top,exceptions,20
+dwe_top,hold_slack_ns,-0.013578
+dwe_top,max_delays_ns,10.943
+dwe_top,period_ns,0.943
+dwe_top,power_mw,141.542
+dwe_top,setup_slack_ns,-0.055753
+dwe_top,synth_cells,13678
+dwe_top,timed_endpoints,19683
+dwe_top,wire_length_um,366041

@@ -346,20 +346,92 @@ netlists and sign-off's extracted SPEF of each level (each lane by
   next run needs a larger margin outside the scan hops, or a hold ECO on the
   extracted routes.
 
-Whole sign-off run (T5, stopped)
---------------------------------
+Whole sign-off run (T5)
+-----------------------
 
-``signoff run signoff/dwe_top.toml --record -j 12`` was started on the
-routed top and stopped after 45 minutes, when the session's work was
-landed; it had not reached routing, DRC, LVS, IR, power, macros, clocks or
-crossings, so nothing was recorded in ``runs/signoff.csv``. Its lines up to
-then (stale pending rows, since removed, read FAIL):
+A first ``signoff run signoff/dwe_top.toml --record -j 12`` on the routed top
+was stopped after 45 minutes at a landing. The whole run was then made again
+from the same databases (``--record -j 6``, commit ``832a52a``'s
+configuration; 10,027 s, most of it in the DRC deck on 314 windows). Its
+verdict lines, with the pending rows that had gone stale shortened:
 
 .. code-block:: text
 
-    OPEN  structure    4 of 6 items passed     (24 constant outputs, 59 unread inputs: reserved port bits, now under [[allow]])
-    PASS  design, bench, coverage, mutants, size, lock
-    PASS  equiv, rtl, gatesim, antenna, grid, parasitics, corners, placement (each failed only on its stale pending row)
-    OPEN  electrical   7 of 13 items passed    slew/func/SS: 214 pins over; worst output425/A 0.482 ns (at most 0.32)
-    OPEN  slack        22 of 30 items passed   setup/func/SS: -0.055753 ns, u_reorder.head[0] to u_reorder.head[1]; 26 of 9704 endpoints
-                                               hold/func/FF: -0.013578 ns, pix_ready to u_reorder.frame_end; 168 of 9714 endpoints
+    SIGNOFF FAIL dwe_top (not signed off): 16 passed; failed: structure, macros, routing, power, lvs, goals, record;
+      open: crossings, ir, drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  structure, macros, routing, power, lvs, goals, record: each fails only on a pending row under which nothing fails
+    OPEN  crossings    98 crossings with no [[crossing]] entry (the top's entries came after this run)
+    OPEN  drc          rule/M4.S.1: 2 at (116.84, 126.07) and (116.84, 126.09) in dwe_top
+                       (169779 markers lie in 18 rules that stock blocks break too, and are not judged)
+    OPEN  ir           drop/VSS: 12.084 % (at most 2.5), 84.6 mV at clkbuf_2_0_0_clk_regs (146.502, 119.34)
+    OPEN  slack        setup/func/SS: -0.055753 ns, u_reorder.head[0] to u_reorder.head[1]; 26 of 9704 endpoints
+                       output_setup/func/SS: -0.017477 ns, u_reorder.pix_data[42] to pix_data[42]
+                       hold/func/FF: -0.013578 ns, pix_ready to u_reorder.frame_end; 168 of 9714 endpoints
+    OPEN  clocks       port_skew/func/SS/clk: 0.05753 ns (at most 0.04715), u_miss_arbiter.skid_full at 0.4617, mean 0.5193
+                       slew/func/TT: 120.33 ps (at most 60), u_dispatch.lane_valid[7]/CLK; 31 of 3891 pins over
+    OPEN  electrical   slew/func/SS: 214 pins over; worst output425/A 0.482 ns (at most 0.32)
+    OPEN  levels       dwe_lane and dwe_setup report.json say OPEN
+    figures: die_area_um2=1.5528e+05 cell_area_um2=3008.1 power_mw=141.54 setup_slack_ns=-0.055753 hold_slack_ns=-0.013578
+
+- Crossings: the run listed 98 crossings without an entry: the reset
+  synchronizer, the handshakes' request and acknowledge, the core-out-of-reset
+  level, the two snapshot buses and the scan inputs. The four entries now in
+  ``signoff/dwe_top.toml`` (reset, synchroniser, qualified, and static for the
+  scan inputs in functional mode) pass in ``signoff run --only crossings`` on
+  the same netlist (149 s).
+- DRC: the two M4.S.1 markers are setup's own (``dwe_setup`` at
+  (110.36, 5.65) um in its frame), seen at setup's place in the top.
+- IR: all 2,670 nodes over the limit lie on the two VSS rails of the spine's
+  outer rows, y = 98.28 and 119.34 um, from x = 20.8 to 307.0 um, at a
+  nearly even 84 mV. The partitions' grid halo of 1.08 um (``macro_halo``)
+  cuts the spine's M5 stripes at 97.20 + 1.08 = 98.28 um and
+  120.43 - 1.08 = 119.35 um, exactly on those rails, and pdngen then puts no
+  M2-M5 via on them. A query of the floorplan database found, between
+  x = 20 and 310 um on the lower rail, via stacks only at x = 24.06 and 29.46
+  (TOP-W) and in the two plain channels (153.66 and 277.86 um); the VSS rail
+  at y = 108.0 um has 103 across the die's width. The upper rail was not
+  queried stack by stack. The fix, a grid halo that ends the
+  stripes beyond the outer rails, changes the top's floorplan stage.
+- Clocks: three port registers of the miss arbiter's skid buffer are clocked
+  58 ps before the mean; 31 clock pins in the dispatcher see 120 ps of slew
+  at TT.
+
+ECO stage on the extracted routes (T6, started)
+-----------------------------------------------
+
+The ECO stage (``flow/common/eco.tcl``) was run on T5's routed database in a
+side folder. Its first attempt found 378,235 router markers at 30% of the
+router's first pass. ``extract_parasitics`` had rewritten every wire of the
+database it read: a count of the wire encoding before and after extraction
+in a separate session gave 36,459 patch rectangles and 727,630 points before,
+0 and 270,257 after. The ECO stage's extraction now runs in a session of its
+own (``flow/common/eco_extract.tcl``) that writes a SPEF and saves nothing,
+and the ECO session reads that SPEF into the timer.
+
+On the extracted routes the ECO session read a worst setup slack of
+-55.75 ps, as sign-off did, and a worst hold slack of -38.74 ps (sign-off:
+-13.6 ps; that endpoint, ``u_miss_arbiter.g_lane[3].g_slot[0].stored[19]``
+from ``u_lane3/req_data[19]``, is +14.0 ps in sign-off; the cause of the
+difference is not known). Repair then gave:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 198 slew violations.
+    [INFO RSZ-0039] Resized 106 instances.
+    [INFO RSZ-0038] Inserted 25 buffers in 92 nets.
+    repair_timing -setup: -55.753 ps to +0.500 ps (1 buffer removed, 1 cell swapped to another Vt)
+    [INFO RSZ-0046] Found 1533 endpoints with hold violations.   (margin 6 ps)
+    [INFO RSZ-0032] Inserted 58 hold buffers.
+    worst slack max 0.50
+    worst slack min 6.00
+
+The second attempt stopped in the router's first pass with DRT-1231 (no
+access point) on the scan-enable pin of
+``u_dispatch.g_entry[4].stored_b[53]``, a net that the ECO had not touched.
+The nets of every cell within a micron of a moved cell in its row are now
+routed again as well (2,869 cells). The third attempt's first pass ended
+with 19,046 markers (T5's full route: 14,256) after 48 minutes on 8
+threads: by its markers and its time, the first pass routes the whole top
+again, not only the nets that lost their wires. The run was
+still in its second pass at landing, so T6 has no final database or
+sign-off result.

@@ -32,19 +32,28 @@ netlist the scan shift (12 chains, 24,491 scan flops) and the four-state
 reset simulation pass. Flat timing of the whole hierarchy has run and fails:
 -55.8 ps setup at SS on the lanes' result paths into the reorder buffer's
 clock-gate enables, and -13.6 ps hold at FF inside the top, where hold was
-repaired with too small a margin (`runs/top_routing.rst`). A whole
-`signoff run` on the top was started and stopped after 45 minutes, at
-landing: of its checks that had reported, the design, bench, coverage,
-mutants, equivalence, gate-level simulation, grid, parasitics, corners and
-placement checks passed, and structure, slack and electrical were open;
-routing, DRC, LVS, IR, clocks and crossings had not reported, so the top has
-no sign-off verdict yet.
+repaired with too small a margin (`runs/top_routing.rst`). The top's whole
+`signoff run` in both modes ended SIGNOFF FAIL with 16 checks passed (LVS,
+routing, power, macros, placement, grid, equivalence, bench, coverage and
+mutants among them). Open: IR (VSS 12.1% against 2.5%, on the spine's two
+outer rails, which the partitions' grid halo leaves without vias), slack,
+clocks (port-register skew 57.5 ps, clock slew at TT), electrical (214 slew
+pins), DRC (setup's own two M4.S.1 markers), levels (the partitions are
+OPEN) and crossings, whose entries were written after that run and pass
+alone (`signoff run --only crossings`). Its other failures were stale
+pending rows, since removed. `make check-targets` on T5 fails 5 of 29
+targets. An ECO stage on the extracted routes (T6) repaired setup to +0.5 ps
+and hold to a 6 ps margin in its own timer, but its router was still in its
+second pass at landing; a lane ECO (L5) stopped in its router with DRT-1231.
 Every miss stands in `signoff/pending` with its figure.
 
 The partitions' figures come from databases built by the flow files of
 commit `b0ef808`, and their sign-off runs from commit `fb31896`; the top's
 from commit `c59b9b9` (T5) up to its detailed route, and its final stage from
-the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from cells. Sign-off figures are also in `runs/signoff.csv`.
+the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from
+cells. The top's whole sign-off run and `make check-targets` on it used the
+configuration of commit `832a52a`. Sign-off figures are also in
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,24 +73,29 @@ the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from c
 | setup setup and hold slack, extracted | 0 | +19.2 ps (SS), +5.6 ps (FF) | S4 sign-off |
 | setup port-register skew (SS) | 47.2 ps (5% of the period) | 73.6 ps, open | S4 sign-off |
 | setup static IR drop | 0.5% | 0.44% | S4 sign-off |
-| top setup and hold slack | 0 | +2.0 and +3.8 ps at global route; flat, extracted: -55.8 ps (SS) and -13.6 ps (FF) | T5, `make flat-timing` |
+| top static IR drop | 2.5% (3.0% over the levels) | VDD 1.84%, VSS 12.08%, open; 12.52% over the levels | T5 sign-off, `make check-targets` |
+| top port-register skew (SS) | 47.2 ps (5% of the period) | 57.5 ps, open | T5 sign-off |
+| top setup and hold slack | 0 | -55.8 ps (SS) and -13.6 ps (FF), extracted; +2.0 and +3.8 ps at global route | T5 sign-off and `make flat-timing` |
 | top global route | 0 overflow | 0, with 74 slew violations left | T5 |
 | top detailed route | 0 markers | 0 after eight passes (173 minutes) | T5 |
 | starting utilization | lane 44%, setup 52% | 43.9%, 52.1% | P2, S2 |
-| SLVT share | 25% of cells | lane 10.9%, setup 8.3% | `make check-targets` on L4, S4 |
-| plain channels between partitions | 10 um | 4.32 um between partitions; the top's unused area is listed open | T2 floorplan |
+| SLVT share | 25% of cells | lane 10.9%, setup 8.3%, top 0.9% | `make check-targets` on L4, S4, T5 |
+| plain channels between partitions | 10 um | 4.32 um between partitions; 158.99 um east of u_lane3, in the L's unused area (open) | `make check-targets` on T5 |
 | die outline | 2:1 L with the notch | 557.28 x 278.64 um, 130,926 um2 | `doc/plan.rst` |
-| DRC beyond a stock block's classes | 0 | lane 0, setup 2 (M4.S.1, open) | L4, S4 sign-off |
+| DRC beyond a stock block's classes | 0 | lane 0, setup 2 (M4.S.1, open), top 2 (setup's, open) | L4, S4, T5 sign-off |
 | router markers (sign-off's checker) | 0 | lane 2, setup 1 (open) | L4, S4 sign-off |
 | scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 | `make scan-shift-LEVEL` on L4, S4, T5 |
 | four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L4, S4, T5 |
-| sign-off verdict | `SIGNOFF PASS` | lane OPEN (25 passed), setup OPEN (24 passed), top: whole run stopped before its layout checks reported | L4, S4 after the assertion change; T5 |
+| sign-off verdict | `SIGNOFF PASS` | lane OPEN (25 passed), setup OPEN (24 passed), top FAIL (16 passed; open IR, slack, clocks, electrical, DRC, levels, crossings) | L4, S4 after the assertion change; T5 |
 
-Open items stand in `signoff/pending`. The largest are the top's flat
-setup and hold misses, the partitions' open checks (which keep the top's
-levels check open), the lane's unbuffered input ports and SRAM pin markers,
-setup's port-register skew (a leaf shared with an SRAM clock pin) and clock
-slew, the top's slew misses left for its ECO stage, and the top's unused area.
+Open items stand in `signoff/pending`. The largest are the top's VSS drop
+on the spine's outer rails (a grid halo, fixed only by a new top floorplan),
+the top's setup and hold misses and slew pins (for its ECO stage, whose
+router has not yet finished on the top, and which stopped on the lane with
+DRT-1231), the partitions' open checks (which keep the top's levels check
+open), the lane's unbuffered input ports and SRAM pin markers, setup's
+port-register skew (a leaf shared with an SRAM clock pin) and clock slew, the
+top's port-register skew, and the top's unused area.
 
 ## Using it
 
