@@ -390,8 +390,11 @@ verdict lines, with the pending rows that had gone stale shortened:
   x = 20 and 310 um on the lower rail, via stacks only at x = 24.06 and 29.46
   (TOP-W) and in the two plain channels (153.66 and 277.86 um); the VSS rail
   at y = 108.0 um has 103 across the die's width. The upper rail was not
-  queried stack by stack. The fix, a grid halo that ends the
-  stripes beyond the outer rails, changes the top's floorplan stage.
+  queried stack by stack. ``flow/dwe_top/pdn.tcl`` now gives the grid
+  half the placement halo (0.54 um). A floorplan built with it in a side
+  folder has 103 M2-M5 via stacks on each of the two outer VSS rails, as on
+  the middle one (before: 37 and 44). The top has not been rebuilt with it,
+  so its drop is not yet measured.
 - Clocks: three port registers of the miss arbiter's skid buffer are clocked
   58 ps before the mean; 31 clock pins in the dispatcher see 120 ps of slew
   at TT.

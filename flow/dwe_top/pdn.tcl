@@ -24,11 +24,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
+# The core grid's stripes stop at this halo around each partition. With the
+# placement halo (1.08 um) the M5 stripes ended exactly on the outer rails of
+# the spine's rows, which then got no M2-M5 via outside the plain channels,
+# and their VSS dropped 12.08% in T5. Half the placement halo lets the stripes
+# cross those rails.
+set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name lanes -macro -cells dwe_lane -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name setup -macro -cells dwe_setup -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid setup -layers {M5 M6}
 
 pdngen

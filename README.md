@@ -36,7 +36,9 @@ repaired with too small a margin (`runs/top_routing.rst`). The top's whole
 `signoff run` in both modes ended SIGNOFF FAIL with 16 checks passed (LVS,
 routing, power, macros, placement, grid, equivalence, bench, coverage and
 mutants among them). Open: IR (VSS 12.1% against 2.5%, on the spine's two
-outer rails, which the partitions' grid halo leaves without vias), slack,
+outer rails, which the partitions' grid halo left without vias; the grid's
+halo is now halved in `flow/dwe_top/pdn.tcl`, which gives those rails their
+vias in a test floorplan, but the top has not been rebuilt with it), slack,
 clocks (port-register skew 57.5 ps, clock slew at TT), electrical (214 slew
 pins), DRC (setup's own two M4.S.1 markers), levels (the partitions are
 OPEN) and crossings, whose entries were written after that run and pass
