@@ -15,6 +15,13 @@ if {$step eq "global"} {
   source $::env(SCAN_DIR)/scan_replace.tcl
   global_connect
 
+  # PORT BUFFERS
+  # Every port meets a buffer, as at the top. Placement repair buffered only
+  # the inputs whose nets it mended, which left six that meet logic directly
+  # (L4's electrical check), and the ECO stage that buffers them on the
+  # routed lane does not finish (L5).
+  buffer_ports
+
   # GLOBAL PLACEMENT
   global_placement -timing_driven -routability_driven -density $place_density
 
