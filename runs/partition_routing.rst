@@ -150,7 +150,15 @@ second, then stopped in its third with DRT-1231 (no access point) on
 ``u_tags.g_slot[2].stored_tag[0]/SE``, a scan-enable pin, as the top's
 ECO had on its first attempt. The 199 markers after two passes match the
 198 of the diagnostic run above, so the extraction was not their cause; no
-DRC report was written before the stop, so they were not read. The lane's
+DRC report was written before the stop, so they were not read. The same ECO,
+run again up to its router with a query added, moved 14 cells, none within
+10 um and two rows of ``u_tags.g_slot[2].stored_tag[0]`` (at 51.79,
+70.47 um), and touched none of that flop's nets (its scan enable is
+``net4730``, a 12-pin branch of the scan-enable buffer tree). So the error is
+not caused by a change beside the pin, and the rule that routed the nets of
+cells beside moved cells again (added after the top's first DRT-1231) was
+taken out of the ECO stage. Whether the router stops the same way on the
+unchanged routed lane was not tried. The lane's
 GDS, views and sign-off run remain L4's.
 
 The lane's six unbuffered ports are better buffered at placement, as the

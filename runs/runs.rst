@@ -164,12 +164,12 @@ row says so).
    * - T6
      - ``dwe_top``
      - T5's routed database, ECO stage on its extracted routes (slew, setup, hold with a 6 ps margin)
-     - ECO repair done; ECO detailed route in its second pass at landing
+     - ECO repair done; ECO detailed route stopped in its third pass (the top's grid halo changed)
      - -55.75 before, +0.50 after repair (ECO session, extracted)
      - not read
      - -38.74 before, +6.00 after repair (ECO session; sign-off read -13.6 on T5)
      - not run
-     - 19,046 router markers after the first pass (48 minutes, 8 threads)
+     - 19,046 router markers after the first pass (48 minutes, 8 threads), 3,139 after the second
      - 25 slew buffers, 106 resized, 58 hold buffers, 1 buffer removed
    * - L5
      - ``dwe_lane``

@@ -431,10 +431,13 @@ difference is not known). Repair then gave:
 The second attempt stopped in the router's first pass with DRT-1231 (no
 access point) on the scan-enable pin of
 ``u_dispatch.g_entry[4].stored_b[53]``, a net that the ECO had not touched.
-The nets of every cell within a micron of a moved cell in its row are now
-routed again as well (2,869 cells). The third attempt's first pass ended
+The third attempt also routed again the nets of every cell within a micron
+of a moved cell in its row (2,869 cells); that rule was later taken out, since
+the lane's DRT-1231 pin had no moved cell near it
+(``runs/partition_routing.rst``). The third attempt's first pass ended
 with 19,046 markers (T5's full route: 14,256) after 48 minutes on 8
 threads: by its markers and its time, the first pass routes the whole top
-again, not only the nets that lost their wires. The run was
-still in its second pass at landing, so T6 has no final database or
-sign-off result.
+again, not only the nets that lost their wires. Its second pass ended with
+3,139. It was stopped in its third pass (2,627 markers at 60%) once the
+top's grid halo had to change (IR above), since a top rebuilt from its
+floorplan replaces it; T6 has no final database or sign-off result.

@@ -141,46 +141,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# NEIGHBOURS
-# The router stopped with DRT-1231 (no access point) on a pin of a net that
-# the ECO had not touched: the scan enable of u_dispatch.g_entry[4].stored_b[53]
-# in T5's ECO. The nets of every cell within a micron of a moved cell in its
-# row are routed again as well. This did not prevent the error: the lane's
-# ECO (L5) stopped with it on another scan-enable pin (runs/partition_routing.rst).
-set bin 5.0
-set by_bin {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} { continue }
-  set box [$inst getBBox]
-  set key "[expr {int([ord::dbu_to_microns [$box xMin]] / $bin)}],[$box yMin]"
-  dict lappend by_bin $key $inst
-}
-set reach [ord::microns_to_dbu 1.0]
-set neighbours 0
-foreach inst $movable {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set first [expr {int([ord::dbu_to_microns $x0] / $bin)}]
-  set last [expr {int([ord::dbu_to_microns $x1] / $bin)}]
-  for {set column $first} {$column <= $last} {incr column} {
-    set key "$column,[$box yMin]"
-    if {![dict exists $by_bin $key]} { continue }
-    foreach other [dict get $by_bin $key] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || $other eq $inst} { continue }
-      incr neighbours
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-          lappend touched [$net getName]
-        }
-      }
-    }
-  }
-}
-utl::info FLW 49 "$neighbours cells beside moved cells"
-
 # ROUTE AGAIN
 # The nets whose pins changed lose their wires; the rest keep them.
 set rerouted 0

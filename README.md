@@ -45,8 +45,9 @@ OPEN) and crossings, whose entries were written after that run and pass
 alone (`signoff run --only crossings`). Its other failures were stale
 pending rows, since removed. `make check-targets` on T5 fails 5 of 29
 targets. An ECO stage on the extracted routes (T6) repaired setup to +0.5 ps
-and hold to a 6 ps margin in its own timer, but its router was still in its
-second pass at landing; a lane ECO (L5) stopped in its router with DRT-1231.
+and hold to a 6 ps margin in its own timer; its router was stopped in its
+third pass when the top's grid had to change. A lane ECO (L5) stopped in its
+router with DRT-1231 on a pin that no change was near.
 Every miss stands in `signoff/pending` with its figure.
 
 The partitions' figures come from databases built by the flow files of
@@ -55,7 +56,10 @@ from commit `c59b9b9` (T5) up to its detailed route, and its final stage from
 the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from
 cells. The top's whole sign-off run and `make check-targets` on it used the
 configuration of commit `832a52a`. Sign-off figures are also in
-`runs/signoff.csv`.
+`runs/signoff.csv`. Later commits change the lane's placement (port
+buffers), setup's clock tree (SRAM clock buffers, 20 um clusters), the top's
+grid halo and the ECO stage; the databases that these give are not yet
+built, so no figure here comes from them.
 
 | target | limit | measured | run |
 |---|---|---|---|
