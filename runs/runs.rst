@@ -181,3 +181,23 @@ row says so).
      - not run
      - 336 router markers after the first pass (24 minutes, 4 threads), 199 after the second
      - 6 port buffers, 14 cells added or resized; GDS, views and sign-off remain L4's
+   * - L6
+     - ``dwe_lane``
+     - P2 netlist; every port buffered before global placement (460 inputs, 323 outputs)
+     - detailed route (64 passes, 65 minutes); no ECO, final or sign-off yet
+     - -3.6 (placement); +24.4 (tree); -0.8 (global route)
+     - -13.7 (placement); -1.5 (global route)
+     - +12.0 (tree); +10.0 (global route)
+     - 0
+     - 4,113 router markers after the first pass, 127 after the third, 2 after the last: the same M4 spacing at read_data[60] and read_data[180] of the mirrored banks 0 and 2 as L4
+     - 35,926 placed cells at global route
+   * - S5
+     - ``dwe_setup``
+     - S2 netlist, S4's placement; a buffer of its own for each SRAM clock pin, clusters of 20 um
+     - detailed route (running at landing)
+     - +18.4 (tree); -3.1 (global route)
+     - 0 (tree); -3.1 (global route)
+     - +12.0 (tree); +9.7 (global route)
+     - 0
+     - not read
+     - 76,431 placed cells at global route

@@ -58,8 +58,11 @@ cells. The top's whole sign-off run and `make check-targets` on it used the
 configuration of commit `832a52a`. Sign-off figures are also in
 `runs/signoff.csv`. Later commits change the lane's placement (port
 buffers), setup's clock tree (SRAM clock buffers, 20 um clusters), the top's
-grid halo and the ECO stage; the databases that these give are not yet
-built, so no figure here comes from them.
+grid halo and the ECO stage. With them the lane (L6) is routed again, to the
+same two SRAM-pin markers as before, and setup (S5) was in detailed route at
+landing, both from zero overflow at global route (`runs/runs.rst`); neither
+has a final database or sign-off run yet, and the top has not been rebuilt,
+so no figure here comes from them.
 
 | target | limit | measured | run |
 |---|---|---|---|
