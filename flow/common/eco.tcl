@@ -58,8 +58,12 @@ set movable {}
 # The routes' parasitics come from eco_extract.tcl, in a session of its own
 # (extraction in this one would rewrite the wires). Nets that the repairs
 # change are estimated from placement, so that source is set first.
+# Each corner reads the SPEF by name: read once for two corners, the fast
+# corner's hold read about 6 ps away from sign-off's.
 estimate_parasitics -placement
-read_spef $results/5_3_eco_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/5_3_eco_input.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 set masters {}
@@ -171,8 +175,41 @@ if {[file exists $results/reports/5_route_drc.rpt]} {
 # A pass of the router visits every tile, however few nets changed, so it
 # runs only when a net lost its wires.
 global_route -end_incremental
+# The router can stop on a pin that it finds no access point for, on a net
+# that the ECO did not touch (L5: DRT-1231 on u_tags.g_slot[2].stored_tag[0]
+# SE, in its third pass). That net loses its wires too, and the route runs
+# again from the start, at most three times.
+proc eco_detailed_route {results} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # An error's Tcl message is only its code, so the router's output is
+    # kept to find the pin.
+    set output {}
+    if {![catch {tee -variable output {detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
+                   -droute_end_iter 32 -verbose 1}} message]} {
+      return
+    }
+    if {$attempt > 3 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+                               $output -> inst_name pin_name]} {
+      utl::error FLW 49 "detailed_route, attempt $attempt: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 50 "no net at $inst_name/$pin_name after: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 51 "no access point at $inst_name/$pin_name: [$net getName] routed again, attempt [expr {$attempt + 1}]"
+  }
+}
 if {$rerouted > 0} {
-  detailed_route -output_drc $results/reports/5_3_eco_drc.rpt -droute_end_iter 32 -verbose 1
+  eco_detailed_route $results
 }
 utl::info FLW 43 "$rerouted nets routed again"
 write_db $results/5_3_eco.odb
@@ -182,7 +219,9 @@ write_db $results/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_3_eco_output.spef
-read_spef $results/5_3_eco_output.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/5_3_eco_output.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 write_clock_reports $results/reports/5_3_eco.rpt

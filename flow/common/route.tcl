@@ -45,10 +45,16 @@ write_clock_reports $results/reports/5_global_before_repair.rpt
 # which at the top cannot take a buffer off a partition (DPL-0036). That
 # error is caught, the buffers are legalized with the level's distance, and a
 # level may ask for a second pass to mend what the moved buffers broke.
+# A level may also repair slew and capacitance, and setup, with a margin
+# for the detours and layers of the detailed route (at the top, run T5 went
+# from 74 slew pins over the limit at global route to 214 at sign-off, and
+# from +2.0 ps of setup to -55.8 ps).
 set design_passes [expr {[info exists repair_design_passes] ? $repair_design_passes : 1}]
+set design_margins [expr {[info exists route_design_margins] ? $route_design_margins : {}}]
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0}]
 for {set pass 0} {$pass < $design_passes} {incr pass} {
   unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_design} message]} {
+  if {[catch {repair_design {*}$design_margins} message]} {
     utl::warn FLW 60 "repair_design: $message"
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -60,7 +66,7 @@ for {set pass 0} {$pass < $design_passes} {incr pass} {
 
 # Each move is routed again before it is timed, so setup repair here takes
 # only the worst tenth of the failing endpoints.
-repair_timing -setup -repair_tns 10
+repair_timing -setup -repair_tns 10 -setup_margin $setup_margin
 set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 10}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin

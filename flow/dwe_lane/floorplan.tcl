@@ -17,6 +17,9 @@ set bank_width [expr {double([$master getWidth]) / $dbu}]
 set bank_height [expr {double([$master getHeight]) / $dbu}]
 
 set core_height [expr {ceil((2 * $bank_height + $north_band) / $row_height) * $row_height}]
+if {2 * $bank_height + $bank_gap > $core_height - 4 * $row_height} {
+  utl::error FLW 11 "the bank gap leaves fewer than four rows above the banks"
+}
 set core_width [core_width [standard_cell_area] [expr {4 * $bank_width * $bank_height}] \
   $core_height $utilization]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -38,7 +41,7 @@ set south [expr {double([$core yMin]) / $dbu}]
 foreach bank $banks x [list $west $west $east $east] row {0 1 0 1} \
     orientation {MY MY R0 R0} {
   place_macro -macro_name [$bank getName] -orientation $orientation \
-    -location [list $x [expr {$south + $row * $bank_height}]]
+    -location [list $x [expr {$south + $row * ($bank_height + $bank_gap)}]]
 }
 
 # SPINE FACE PINS

@@ -20,8 +20,12 @@ set partition_clocks [detach_macro_clocks clk]
 
 # TREE
 size_clock_gates ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
+# In T5 one leaf (net5996) held eight registers over 126 um of the spine,
+# from u_dispatch.lane_valid[7] at x = 281 um to x = 344 um, behind a
+# long-wire buffer, and its clock pins took 120 ps of slew at TT against
+# 60 ps (31 pins). Clusters are now held to 20 um across, as in setup.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -dont_use_dummy_load
 
 # The tree builder puts buffers over the partitions, up to a lane's height
 # from the nearest row.
@@ -166,6 +170,79 @@ foreach entry $pins {
   utl::info FLW 52 [format "%s clock pin %.1f ps for %.1f ps, %d branch buffers" $name \
     [get_property $pin arrival_max_rise] $target $added]
 }
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Sign-off holds each port register's clock within 47.15 ps of the mean of
+# the registers. In T5 three of 351 were farther, the worst the skid register
+# u_miss_arbiter.skid_full, 57.5 ps early at SS on an eight-sink leaf beside
+# the tree's branch point. A port register (one that a path from an input
+# ends on, or a path to an output starts from) that comes more than 20 ps
+# early gets buffers in front of its clock pin, at most three, until it is
+# within 20 ps; one that comes more than 20 ps late is reported.
+proc port_registers {} {
+  set names {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$pin ne "NULL"} {
+      dict set names [[$pin getInst] getName] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![catch {sta::sta_to_db_pin [get_property $path_end startpoint]} pin] && $pin ne "NULL"} {
+      dict set names [[$pin getInst] getName] 1
+    }
+  }
+  return $names
+}
+# Clock pins of clk's registers by instance; clock gates and partitions are
+# not registers here.
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set clock_pins [$inst getName] $pin
+  }
+}
+set register_latency [register_latency]
+set early 0
+set late 0
+set added 0
+foreach name [dict keys [port_registers]] {
+  if {![dict exists $clock_pins $name]} {
+    continue
+  }
+  set pin [dict get $clock_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > $register_latency + 20.0} {
+    utl::info FLW 55 [format "port register %s clocked %.1f ps after the mean" $name [expr {$arrival - $register_latency}]]
+    incr late
+    continue
+  }
+  if {$arrival >= $register_latency - 20.0} {
+    continue
+  }
+  incr early
+  set before $arrival
+  lassign [$iterm getAvgXY] found x y
+  for {set count 0} {$count < 3 && $arrival < $register_latency - 20.0} {incr count} {
+    insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_port_delay_$added -net_name clk_port_delay_$added
+    [$iterm getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    incr added
+  }
+  utl::info FLW 56 [format "port register %s clocked %.1f ps before the mean, %.1f ps after %d buffers" \
+    $name [expr {$register_latency - $before}] [expr {$register_latency - $arrival}] $count]
+}
+utl::info FLW 57 [format "mean register latency %.1f ps; %d port registers early, %d late; %d delay buffers" \
+  $register_latency $early $late $added]
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 write_clock_reports $results/reports/4_clock_before_repair.rpt

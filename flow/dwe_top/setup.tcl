@@ -44,6 +44,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustments {M2 0.2 M3-M7 0.1}  ;# the top is sparse, and its partition pin faces need every track
 set repair_design_passes 2          ;# the second mends the slew of long-wire buffers moved off the partitions
+set route_design_margins {-slew_margin 20 -cap_margin 10}  ;# T5: 74 slew pins at global route, 214 at sign-off
+set route_setup_margin 20           ;# T5: +2.0 ps at global route, -55.8 ps at sign-off (long spine wires)
 set route_end_iter 7                ;# T5 had 7 markers after pass 6; later passes run on one core, ten minutes each
 
 # HOLD
@@ -53,8 +55,11 @@ set route_end_iter 7                ;# T5 had 7 markers after pass 6; later pass
 # scan inputs a buffer (5,057, a third of the top's cell area, most of them
 # in the spine). The margin only has to cover the change from estimated to
 # extracted wires on those short nets.
+# In T5 (4 ps at global route) sign-off read -13.6 ps at FF on 168
+# endpoints; the margin at global route is now 8 ps, and the ECO stage
+# repairs the rest on the extracted routes.
 set cts_hold_margin 4
-set route_hold_margin 4
+set route_hold_margin 8
 
 # PLACEMENT
 set place_density 0.35              ;# the dispatcher and reorder buffer are select trees with 32-sink nets; at 0.50 their rows jammed M2
