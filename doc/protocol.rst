@@ -178,9 +178,9 @@ C2: the frame-start clear drops the valid bits of an issued probe (accepted).
    (section Tags, misses and issue) that the clear may meet an issued probe
    and why that is safe.
 
-   Bench test: ``clear_behind_hit`` in the lane testbench. A marked pixel
-   follows a pixel that hits slot 0, back to back, and the earlier pixel's
-   value must be unchanged.
+   Bench test: ``clear_behind_hit`` in the lane testbench (``make lane-c2``).
+   A marked pixel follows a pixel that hits slot 0, back to back, and the
+   earlier pixel's value must be unchanged.
 
 C3: a fill write never meets a probe that could issue (dead rule).
    Proven by the lane model as an invariant. A probe that hits every tile

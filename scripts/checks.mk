@@ -81,3 +81,46 @@ reset-four-state-test:
 	grep -Eq '^req_valid .*FAIL unknown' $(RESET_TEST)/stuck.log
 	test "$$(grep -c FAIL $(RESET_TEST)/stuck.log)" -eq 2
 	@echo "PASS reset-four-state-test: the unknown req_valid was found"
+
+# LANE TESTBENCH
+# A frame-start clear that meets an issued hit probe, on dwe_lane alone. The
+# run must end with its pass line, within the wall-clock limit.
+LANE_C2_WORK    := $(CHECK_BUILD)/lane_c2
+LANE_C2_BINARY  := $(LANE_C2_WORK)/obj/Vdwe_lane_tb
+LANE_C2_CASE    := tests/cases/clear_behind_hit
+LANE_C2_SECONDS ?= 300
+LANE_C2_SOURCES := rtl/dwe_pkg.sv rtl/dwe_sram_256x64.sv rtl/dwe_clock_gate.sv \
+  $(sort $(wildcard rtl/dwe_lane*.sv)) tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+  tb/lane/dwe_lane_tb.sv
+
+.PHONY: lane-c2 lane-c2-test
+
+$(LANE_C2_BINARY): $(LANE_C2_SOURCES)
+	mkdir -p $(LANE_C2_WORK)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 2 --top-module dwe_lane_tb \
+	  --Mdir $(LANE_C2_WORK)/obj $(LANE_C2_SOURCES) > $(LANE_C2_WORK)/build.log 2>&1 \
+	  || { tail -20 $(LANE_C2_WORK)/build.log; exit 1; }
+
+lane-c2: $(LANE_C2_BINARY)
+	timeout $(LANE_C2_SECONDS) $(LANE_C2_BINARY) +case=$(LANE_C2_CASE) > $(LANE_C2_WORK)/run.log 2>&1; \
+	status=$$?; \
+	cat $(LANE_C2_WORK)/run.log; \
+	test $$status -eq 0 || { echo "FAIL lane-c2: exit status $$status"; exit 1; }
+	grep -q '^LANE PASS clear_behind_hit' $(LANE_C2_WORK)/run.log
+
+# Three spoiled runs that must fail: a flipped texel that only pixel A reads,
+# B taken one cycle late, and A marked as a frame start, so that it misses.
+lane-c2-test: $(LANE_C2_BINARY)
+	for spoil in fill late clear; do \
+	  timeout $(LANE_C2_SECONDS) $(LANE_C2_BINARY) +case=$(LANE_C2_CASE) +spoil=$$spoil \
+	    > $(LANE_C2_WORK)/$$spoil.log 2>&1; \
+	  status=$$?; \
+	  cat $(LANE_C2_WORK)/$$spoil.log; \
+	  test $$status -eq 1 || { echo "FAIL lane-c2-test: $$spoil gave exit status $$status"; exit 1; }; \
+	done
+	grep -q '^ERROR .* result 9: ' $(LANE_C2_WORK)/fill.log
+	test "$$(grep -c '^ERROR' $(LANE_C2_WORK)/fill.log)" -eq 3
+	grep -q 'the clear never met A' $(LANE_C2_WORK)/late.log
+	grep -q 'A took .* cycles, a lone hit' $(LANE_C2_WORK)/clear.log
+	grep -q 'the clear never met A' $(LANE_C2_WORK)/clear.log
+	@echo "PASS lane-c2-test: the spoiled texel, the late pixel and the extra clear were found"
