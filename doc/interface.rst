@@ -412,7 +412,7 @@ synthesis.
    * - ``fill_out_valid``, ``fill_out_data``
      - out
      - 4, 256
-     - the same beat one cycle later, valid shifted down by one place
+     - the same beat two cycles later (the fill input register, then the ``fill_out`` register), valid shifted down by one place
    * - ``cfg_src_width``, ``cfg_src_height``
      - in
      - 13, 13
