@@ -185,8 +185,10 @@ proc eco_detailed_route {results} {
     # An error's Tcl message is only its code, so the router's output is
     # kept to find the pin.
     set output {}
-    if {![catch {tee -variable output {detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
-                   -droute_end_iter 32 -verbose 1}} message]} {
+    # tee takes the command as a list and substitutes nothing in it.
+    set command [list detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
+                   -droute_end_iter 32 -verbose 1]
+    if {![catch {tee -variable output $command} message]} {
       return
     }
     if {$attempt > 3 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
@@ -208,10 +210,20 @@ proc eco_detailed_route {results} {
     utl::warn FLW 51 "no access point at $inst_name/$pin_name: [$net getName] routed again, attempt [expr {$attempt + 1}]"
   }
 }
-if {$rerouted > 0} {
+# The resizer drops the wires of the nets that it changes itself (L7: four
+# hold buffers, none of their eight nets left with a wire), so every signal
+# net without a wire is counted, not only those destroyed above.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 43 "$rerouted nets lost their wires here, $unrouted signal nets have none"
+if {$unrouted > 0} {
   eco_detailed_route $results
 }
-utl::info FLW 43 "$rerouted nets routed again"
 write_db $results/5_3_eco.odb
 
 # REPORT
