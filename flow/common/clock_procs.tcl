@@ -124,3 +124,43 @@ proc write_clock_reports {path} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   sta::redirect_file_end
 }
+
+# Each SRAM clock pin gets a buffer of its own, of the nearest leaf buffer's
+# size and driven from that leaf buffer's input, so that it arrives with the
+# leaves and loads none of them.
+proc attach_macro_clocks_buffered {detached} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach entry $detached {
+    lassign $entry iterm root
+    attach_macro_clocks [list $entry]
+    set leaf [$iterm getNet]
+    set driver ""
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    set parent ""
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set parent [$pin getNet]
+      }
+    }
+    if {$parent eq ""} {
+      utl::error FLW 16 "no input net on [$driver getName]"
+    }
+    $iterm disconnect
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    utl::info FLW 17 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets clkbuf_macro_$count from [$parent getName]"
+    incr count
+  }
+}

@@ -13,50 +13,6 @@ set_dont_use $dont_use_cells
 # at 19, so the estimate is taken from M5.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCKS
-# In S4 the mesh-row SRAM u_loader.buffer[0] shared its leaf with nine
-# mesh_data port registers; its 29 fF made that BUFx8 take 78.6 ps, and the
-# port registers' skew was 73.6 ps against 47.2. Each SRAM clock pin now gets
-# a buffer of its own, of the nearest leaf buffer's size and driven from that
-# leaf buffer's input, so that it arrives with the leaves and loads none of
-# them.
-proc attach_macro_clocks_buffered {detached} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach entry $detached {
-    lassign $entry iterm root
-    attach_macro_clocks [list $entry]
-    set leaf [$iterm getNet]
-    set driver ""
-    foreach pin [$leaf getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    set parent ""
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set parent [$pin getNet]
-      }
-    }
-    if {$parent eq ""} {
-      utl::error FLW 16 "no input net on [$driver getName]"
-    }
-    $iterm disconnect
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$count]
-    set net [odb::dbNet_create $block clknet_macro_$count]
-    $net setSigType CLOCK
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    utl::info FLW 17 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets clkbuf_macro_$count from [$parent getName]"
-    incr count
-  }
-}
-
 # TREE
 # S4's leaves reached sinks up to 43 um apart (the stock cluster diameter is
 # 50 um), and 33 clock pins saw up to 123.6 ps of slew at TT against 60 ps,
@@ -67,6 +23,10 @@ set banks [detach_macro_clocks clk]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels -repair_clock_nets \
   -dont_use_dummy_load
+# In S4 the mesh-row SRAM u_loader.buffer[0] shared its leaf with nine
+# mesh_data port registers; its 29 fF made that BUFx8 take 78.6 ps, and the
+# port registers' skew was 73.6 ps against 47.2. Each SRAM clock pin now gets
+# a buffer of its own.
 attach_macro_clocks_buffered $banks
 detailed_placement
 
