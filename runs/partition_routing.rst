@@ -268,3 +268,61 @@ take one pass and raise no error), and for the top's floorplan, placement
 and tree stamps after its setup file traded ``route_repair`` for
 ``repair_design_passes``, which only the route script reads. A clean checkout
 rebuilds every stage from its files.
+
+Bank gap and the ECO stage (L7, S5)
+-----------------------------------
+
+The lane's two router markers of L4 and L6 were one spacing case at both
+bank columns. The banks of a column abutted, and the upper bank's lowest pin
+(``rd_out[0]``, 48 nm above its edge) faced the lower bank's M4 blockage::
+
+    violation type: Metal Spacing
+        srcs: inst:u_banks.g_bank\[2\].u_sram.u_macro net:read_data\[180\]
+        bbox = (100.1900, 44.1600) - (100.2140, 44.2080) on Layer M4
+
+The upper banks now stand 2.16 um higher (``bank_gap``), taken from the north
+band, so the outline and the pins are as before. L7 is the lane built again
+from its floorplan with that gap: the router ended with no marker after
+seven passes in 32 minutes (3,940, 255, 99, 3, 1, 1, 0).
+
+The ECO stage then failed twice in ways that it did not report:
+
+- The resizer drops the wires of every net that it changes. The stage
+  counted only the wires that it destroyed itself, found none, skipped the
+  router and wrote a database in which the four new hold buffers were not
+  connected. It now routes whenever a multi-pin signal net has no wire.
+- ``tee`` takes its command as a list and substitutes nothing, so the router
+  received a literal ``$results`` in its report path. The route reached 0
+  markers (193, 185, 185, 0) and the session then stopped with ODB-0269
+  before saving. The command is now built with ``list``.
+
+The stage also reads its SPEF once for each corner. Its hold figure now
+equals sign-off's (both -6.70 ps on L7), where T6 had read -38.74 ps
+against sign-off's -13.6 ps.
+
+In L7 the ECO found four SRAM write-data endpoints under its 6 ps margin
+(-9.01 ps), added four hold buffers and routed again to no marker (193
+markers after the first pass, 0 after the fourth, 60 minutes on 4 threads).
+Two endpoints still miss hold at FF by 6.7 and 4.8 ps::
+
+    134.1  134.1   clock network delay (propagated)
+     39.8  173.9 ^ u_fill.fill_out_data[158]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     24.6  198.5 ^ hold9304/Y (BUFx2_ASAP7_75t_R)
+     26.0  224.6 v _48246_/Y (INVx1_ASAP7_75t_R)
+      4.6  229.2 v u_banks.g_bank[3].u_sram.u_macro/wd_in[8] (fakeram_256x64)
+    177.9  177.9   clock network delay (propagated)  (the bank's clock pin)
+     50.0  235.9   library hold time
+     -6.7   slack (VIOLATED)
+
+The bank's clock pin hangs on a register leaf 24 um away and comes 44 ps
+after the fill registers. Setup's own buffer for each SRAM clock pin, from
+the leaf buffer's input, would bring it in with the registers; the lane does
+not have it yet.
+
+Setup's routed database (S5) reached no marker after five passes (10,975,
+1,191, 679, 19, 0; 100 minutes on 7 threads). Its ECO stage (one port
+buffer at ``scan_in[1]``, three hold buffers for its 6 ps margin) was still
+routing at landing. To read S5's clocks before that, a final database and
+views were built in a side folder straight from the routed database, without
+the ECO stage, and given a whole sign-off run there (not recorded in
+``runs/signoff.csv``).

@@ -194,10 +194,30 @@ row says so).
    * - S5
      - ``dwe_setup``
      - S2 netlist, S4's placement; a buffer of its own for each SRAM clock pin, clusters of 20 um
-     - detailed route (running at landing)
-     - +18.4 (tree); -3.1 (global route)
+     - detailed route; ECO stage routing at landing; a side final without the ECO stage, with a whole sign-off run (not recorded)
+     - +18.4 (tree); -3.1 (global route); +19.65 (ECO session, extracted); side sign-off passes setup
      - 0 (tree); -3.1 (global route)
-     - +12.0 (tree); +9.7 (global route)
+     - +12.0 (tree); +9.7 (global route); +3.78 (ECO session); side sign-off passes hold
      - 0
-     - not read
+     - 0 router markers after five passes (100 minutes, 7 threads); side sign-off: port-register skew and routing pass, clock slew 93.0 ps at TT on 19 pins, ``scan_in[1]`` unbuffered
      - 76,431 placed cells at global route
+   * - L7
+     - ``dwe_lane``
+     - P2 netlist; as L6, stacked banks 2.16 um apart
+     - GDS and views; whole sign-off run: SIGNOFF FAIL, 24 passed; routing and electrical failed only on stale pending rows, slack on hold
+     - +26.9 (tree); -0.3 (global route); +32.0 sign-off
+     - 0 sign-off
+     - +12.0 (tree); +10.0 (global route); -9.01 before and +6.77 after ECO repair (ECO session); -6.7 sign-off, 2 SRAM write-data endpoints
+     - 0
+     - 0 router markers after seven passes (32 minutes); ECO route 193, 185, 185, 0; sign-off deck 0
+     - 4 hold buffers in the ECO stage
+   * - T7
+     - ``dwe_top``
+     - T5 netlist on the L4 and S4 views; grid halo 0.54 um, 20 um clock clusters, delay buffers for early port registers, global-route margins
+     - global route; detailed route stopped in its second pass
+     - +30.0 (tree); +18.4 (global route)
+     - 0 (global route)
+     - +4.0 (tree); +6.9 (global route)
+     - 0
+     - 13,955 router markers after the first pass (about 55 minutes, 6 threads)
+     - 3,206 hold buffers at the tree; 11 slew pins over 320 ps at global route

@@ -441,3 +441,56 @@ again, not only the nets that lost their wires. Its second pass ended with
 3,139. It was stopped in its third pass (2,627 markers at 60%) once the
 top's grid halo had to change (IR above), since a top rebuilt from its
 floorplan replaces it; T6 has no final database or sign-off result.
+
+Grid halo, clusters, port registers and margins (T7, to global route)
+---------------------------------------------------------------------
+
+T7 was built in a side folder from the floorplan, on the partitions' L4 and
+S4 views, with the halved grid halo, clock clusters of at most 20 um, delay
+buffers for port registers more than 20 ps early, and global-route repair
+with margins (slew 20%, capacitance 10%, setup 20 ps, hold 8 ps).
+
+.. code-block:: text
+
+    [INFO FLW-0056] port register u_miss_arbiter.skid_full$_SDFF_PN0_ clocked 52.5 ps before the mean, 12.8 ps after 2 buffers
+    [INFO FLW-0056] port register u_miss_arbiter.full$_SDFFE_PN0P_ clocked 52.5 ps before the mean, 12.8 ps after 2 buffers
+    [INFO FLW-0056] port register u_reorder.skid_full$_SDFF_PN0_ clocked 20.4 ps before the mean, -4.9 ps after 1 buffers
+    [INFO FLW-0056] port register u_reorder.full$_SDFFE_PN0P_ clocked 20.9 ps before the mean, -4.3 ps after 1 buffers
+    [INFO FLW-0057] mean register latency 552.3 ps; 4 port registers early, 5 late; 6 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T5
+     - T7
+   * - hold buffers at the tree
+     - 3,226
+     - 3,206
+   * - global route: overflow
+     - 0
+     - 0 on every layer
+   * - global route after repair: setup / hold
+     - +2.0 / +3.8 ps
+     - +18.4 / +6.9 ps
+   * - slew pins over 320 ps after repair
+     - 74
+     - 11
+   * - router markers after the first pass
+     - 14,256 (24 minutes, 14 threads)
+     - 13,955 (about 55 minutes, 6 threads)
+
+T7's detailed route was stopped in its second pass: on six threads beside
+the partitions' ECO stages it would have ended after this session. The top
+is to be built again from its floorplan on the partitions' new views, so T7
+has no routed database.
+
+The eleven slew pins left are one kind of net. The pixel output buffers sit
+at their pins in the south-west corner (``output415`` at (17.7, 5.8) um),
+and the long-wire buffers that feed them at the spine above the plain
+channel between ``u_lane0`` and ``u_lane1`` (``wire9438`` at (154.5, 99.0)
+um), next to the reorder buffer. The straight route between them runs over
+``u_lane0``, where no buffer can stand, for about 220 um (450 to 514 ps of
+slew). With the reorder buffer at the spine's west end (the open
+``spine_logic`` row) these nets would run along the spine and down TOP-W,
+where buffers can be placed.
