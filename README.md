@@ -20,49 +20,49 @@ routed setup, the placed top and the routed top (T5) are in `doc/images/` as wel
 This is the first full pass, not yet signed off: no level gives
 `SIGNOFF PASS`. The RTL is frozen at commit `9efb255` (see `doc/plan.rst`),
 with one later change that holds the RTL assertions until the first reset
-and leaves both partitions' netlists byte-identical. Both partitions are
-routed, filled and streamed to GDS, and each has had a whole `signoff run`
-in both modes after that change: the lane is OPEN with 25 checks passed
-(routing, electrical open), setup OPEN with 24 (routing, drc, clocks open).
-The top is routed with no router marker, filled and streamed to GDS (run T5,
-after T4's router markers were found crowded in the spine: T5 spread the
-spine's logic and cut its scan hold buffers from 5,057 to 3,226). Its
-detailed route took eight passes and 173 minutes. On the top's final
-netlist the scan shift (12 chains, 24,491 scan flops) and the four-state
-reset simulation pass. Flat timing of the whole hierarchy has run and fails:
--55.8 ps setup at SS on the lanes' result paths into the reorder buffer's
-clock-gate enables, and -13.6 ps hold at FF inside the top, where hold was
-repaired with too small a margin (`runs/top_routing.rst`). The top's whole
-`signoff run` in both modes ended SIGNOFF FAIL with 16 checks passed (LVS,
-routing, power, macros, placement, grid, equivalence, bench, coverage and
-mutants among them). Open: IR (VSS 12.1% against 2.5%, on the spine's two
-outer rails, which the partitions' grid halo left without vias; the grid's
-halo is now halved in `flow/dwe_top/pdn.tcl`, which gives those rails their
-vias in a test floorplan, but the top has not been rebuilt with it), slack,
-clocks (port-register skew 57.5 ps, clock slew at TT), electrical (214 slew
-pins), DRC (setup's own two M4.S.1 markers), levels (the partitions are
-OPEN) and crossings, whose entries were written after that run and pass
-alone (`signoff run --only crossings`). Its other failures were stale
-pending rows, since removed. `make check-targets` on T5 fails 5 of 29
-targets. An ECO stage on the extracted routes (T6) repaired setup to +0.5 ps
-and hold to a 6 ps margin in its own timer; its router was stopped in its
-third pass when the top's grid had to change. A lane ECO (L5) stopped in its
-router with DRT-1231 on a pin that no change was near.
-Every miss stands in `signoff/pending` with its figure.
+and leaves both partitions' netlists byte-identical.
 
-The partitions' figures come from databases built by the flow files of
-commit `b0ef808`, and their sign-off runs from commit `fb31896`; the top's
-from commit `c59b9b9` (T5) up to its detailed route, and its final stage from
-the `flow/common/final.tcl` of commit `be67b12`, which renames nets apart from
-cells. The top's whole sign-off run and `make check-targets` on it used the
-configuration of commit `832a52a`. Sign-off figures are also in
-`runs/signoff.csv`. Later commits change the lane's placement (port
-buffers), setup's clock tree (SRAM clock buffers, 20 um clusters), the top's
-grid halo and the ECO stage. With them the lane (L6) is routed again, to the
-same two SRAM-pin markers as before, and setup (S5) was in detailed route at
-landing, both from zero overflow at global route (`runs/runs.rst`); neither
-has a final database or sign-off run yet, and the top has not been rebuilt,
-so no figure here comes from them.
+- Lane (run L7, flow of commit `8adbdf0`): built again from its floorplan
+  with the stacked banks 2.16 um apart, which removed the router's two SRAM
+  pin markers of L4 and L6. Routed with no marker, ECO stage finished (four
+  hold buffers, routed again to no marker), filled, GDS and views written.
+  Its whole `signoff run --record` ended SIGNOFF FAIL with 24 checks passed:
+  routing and electrical now pass but still had pending rows (since removed;
+  `--only routing,electrical,slack` then gives OPEN on slack alone), and
+  hold misses by 6.7 ps at FF on two SRAM write-data pins of bank 3, whose
+  clock pin came 44 ps after the registers that write it. Commit `5ec7624`
+  gives each bank clock pin its own buffer, as setup has; the lane has not
+  been rebuilt with it.
+- Setup (run S5): routed with no marker. Its ECO stage was still routing at
+  landing, so `build/dwe_setup` keeps S4's final database and S4's recorded
+  run (OPEN, 24 passed). A final built in a side folder straight from S5's
+  routed database, without the ECO stage, had a whole sign-off run that is
+  not recorded: port-register skew (73.6 ps in S4), routing and DRC pass;
+  clock-pin slew at TT is 93.0 ps on 19 pins (123.6 ps on 33 in S4); and
+  `scan_in[1]` meets a scan flop with no buffer, which the ECO stage adds.
+- Top (run T5, the L4 and S4 views): routed, filled, GDS. Its whole run
+  ended SIGNOFF FAIL with 16 checks passed. Open: IR (VSS 12.1% against
+  2.5%, on the spine's two outer rails, which the partitions' grid halo left
+  without vias), slack (-55.8 ps setup at SS, -13.6 ps hold at FF), clocks
+  (port-register skew 57.5 ps, clock slew at TT), electrical (214 slew
+  pins), DRC (setup's own M4.S.1 spot of S4) and levels. Flat timing of the
+  hierarchy fails with the same slack figures, and `make check-targets`
+  fails 5 of 29 targets. T7, built in a side folder on the old views with
+  the halved grid halo, 20 um clock clusters, delay buffers for early port
+  registers and margins at global route, reached global route with no
+  overflow, +18.4 ps setup, +6.9 ps hold and 11 slew pins (T5: 74); its
+  detailed route could not finish in the session and was stopped. The
+  remaining slew pins are pixel outputs whose wires cross `u_lane0`, where
+  no buffer can stand (`runs/top_routing.rst`).
+- The lane's C2 test (`make lane-c2`, a lane-level testbench) passes and is
+  in CI with its three spoiled inputs.
+
+The lane's figures come from run L7 (flow of commit `8adbdf0`, sign-off
+configuration of commit `4815143`), setup's from S4 (flow of `b0ef808`,
+sign-off of `fb31896`) unless S5 is named, and the top's from T5 (commit
+`c59b9b9` up to its detailed route, final stage of `be67b12`, sign-off
+configuration of `832a52a`). Sign-off figures are also in
+`runs/signoff.csv`; key report lines are in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -75,12 +75,12 @@ so no figure here comes from them.
 | lane cells (synthesized) | 48,000 x 1.5 | 29,163 (plan 24,000) | L4 sign-off |
 | setup cells (synthesized, logic) | 44,000 x 1.5 = 66,000 | 61,009 (plan 22,000) | synthesis S2 |
 | top cells (synthesized, own logic) | 18,000 x 1.5 | 12,216 (plan 9,000) | synthesis after the assertion change |
-| lane setup slack, SS, extracted | 0 | +8.5 ps | L4 sign-off |
-| lane hold slack, FF, extracted | 0 | +1.0 ps | L4 sign-off |
-| lane port-register skew (SS) | 47.2 ps (5% of the period) | 37.5 ps | L4 sign-off |
-| lane static IR drop | 0.5% | 0.28% | L4 sign-off |
+| lane setup slack, SS, extracted | 0 | +32.0 ps | L7 sign-off |
+| lane hold slack, FF, extracted | 0 | -6.7 ps, 2 SRAM write-data endpoints (open) | L7 sign-off |
+| lane port-register skew (SS) | 47.2 ps (5% of the period) | 31.2 ps | L7 sign-off |
+| lane static IR drop | 0.5% | 0.29% | L7 sign-off |
 | setup setup and hold slack, extracted | 0 | +19.2 ps (SS), +5.6 ps (FF) | S4 sign-off |
-| setup port-register skew (SS) | 47.2 ps (5% of the period) | 73.6 ps, open | S4 sign-off |
+| setup port-register skew (SS) | 47.2 ps (5% of the period) | 73.6 ps in S4; passes in S5's side run | S4 sign-off, S5 side run |
 | setup static IR drop | 0.5% | 0.44% | S4 sign-off |
 | top static IR drop | 2.5% (3.0% over the levels) | VDD 1.84%, VSS 12.08%, open; 12.52% over the levels | T5 sign-off, `make check-targets` |
 | top port-register skew (SS) | 47.2 ps (5% of the period) | 57.5 ps, open | T5 sign-off |
@@ -91,20 +91,20 @@ so no figure here comes from them.
 | SLVT share | 25% of cells | lane 10.9%, setup 8.3%, top 0.9% | `make check-targets` on L4, S4, T5 |
 | plain channels between partitions | 10 um | 4.32 um between partitions; 158.99 um east of u_lane3, in the L's unused area (open) | `make check-targets` on T5 |
 | die outline | 2:1 L with the notch | 557.28 x 278.64 um, 130,926 um2 | `doc/plan.rst` |
-| DRC beyond a stock block's classes | 0 | lane 0, setup 2 (M4.S.1, open), top 2 (setup's, open) | L4, S4, T5 sign-off |
-| router markers (sign-off's checker) | 0 | lane 2, setup 1 (open) | L4, S4 sign-off |
-| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 | `make scan-shift-LEVEL` on L4, S4, T5 |
-| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L4, S4, T5 |
-| sign-off verdict | `SIGNOFF PASS` | lane OPEN (25 passed), setup OPEN (24 passed), top FAIL (16 passed; open IR, slack, clocks, electrical, DRC, levels, crossings) | L4, S4 after the assertion change; T5 |
+| DRC beyond a stock block's classes | 0 | lane 0, setup 2 in S4 and 0 in S5's side run (40 of 200 windows), top 2 (setup's S4 spot, open) | L7, S4, S5 side, T5 sign-off |
+| router markers (sign-off's checker) | 0 | lane 0, setup 1 in S4 and 0 in S5's side run | L7, S4, S5 side sign-off |
+| scan shift through every chain | every chain | lane 2 of 2 (2,426 scan flops), setup 2 of 2, top 12 of 12 | `make scan-shift-LEVEL` on L7, S4, T5 |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L7, S4, T5 |
+| sign-off verdict | `SIGNOFF PASS` | lane FAIL (24 passed; slack, and two stale rows since removed), setup OPEN (24 passed), top FAIL (16 passed; open IR, slack, clocks, electrical, DRC, levels, crossings) | L7, S4 after the assertion change, T5 |
 
 Open items stand in `signoff/pending`. The largest are the top's VSS drop
-on the spine's outer rails (a grid halo, fixed only by a new top floorplan),
-the top's setup and hold misses and slew pins (for its ECO stage, whose
-router has not yet finished on the top, and which stopped on the lane with
-DRT-1231), the partitions' open checks (which keep the top's levels check
-open), the lane's unbuffered input ports and SRAM pin markers, setup's
-port-register skew (a leaf shared with an SRAM clock pin) and clock slew, the
-top's port-register skew, and the top's unused area.
+on the spine's outer rails (a grid halo, fixed only by a top rebuilt from
+its floorplan), the top's setup and hold misses and slew pins (for its ECO
+stage, which now finishes on the lane but has not run on the top since T6),
+the pixel outputs' wires over `u_lane0`, which follow from the reorder
+buffer not standing at the spine's west end, the partitions' open checks
+(the lane's SRAM hold, setup's clock slew at TT), which keep the top's
+levels check open, the top's port-register skew, and the top's unused area.
 
 ## Using it
 
@@ -117,8 +117,9 @@ The test command, which CI runs:
     make ci
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
-at every level, synthesis and placement of the lane with its floorplan check,
-and `signoff run --early` at every level.
+at every level, the lane-level C2 test and its spoiled inputs (`make lane-c2`,
+`make lane-c2-test`), synthesis and placement of the lane with its floorplan
+check, and `signoff run --early` at every level.
 
 Other targets:
 
@@ -144,7 +145,7 @@ changes.
 |---|---|
 | `doc/` | the plan (`plan.rst`), interface, design review, integration notes, protocol models |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the lane-level testbench in `tb/lane/` |
 | `model/` | the bit-exact reference model, its tests, the case generator, the Murphi models |
 | `tests/cases/` | generated bench cases and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
