@@ -221,3 +221,13 @@ row says so).
      - 0
      - 13,955 router markers after the first pass (about 55 minutes, 6 threads)
      - 3,206 hold buffers at the tree; 11 slew pins over 320 ps at global route
+   * - L8
+     - ``dwe_lane``
+     - as L7; a clock buffer of its own for each bank clock pin
+     - detailed route; no ECO, final or sign-off yet
+     - +26.9 (tree); 0.0 (global route)
+     - 0 (global route)
+     - +12.0 (tree); +10.0 (global route)
+     - 0
+     - 0 router markers after five passes (4,105, 305, 146, 2, 0)
+     - 4 bank clock buffers (FLW-0017)

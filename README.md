@@ -31,8 +31,9 @@ and leaves both partitions' netlists byte-identical.
   `--only routing,electrical,slack` then gives OPEN on slack alone), and
   hold misses by 6.7 ps at FF on two SRAM write-data pins of bank 3, whose
   clock pin came 44 ps after the registers that write it. Commit `5ec7624`
-  gives each bank clock pin its own buffer, as setup has; the lane has not
-  been rebuilt with it.
+  gives each bank clock pin its own buffer, as setup has. The lane rebuilt
+  with it from its tree (L8) routed with no marker at landing; it has no ECO
+  stage, final database or sign-off run yet.
 - Setup (run S5): routed with no marker. Its ECO stage was still routing at
   landing, so `build/dwe_setup` keeps S4's final database and S4's recorded
   run (OPEN, 24 passed). A final built in a side folder straight from S5's
