@@ -487,3 +487,55 @@ u_cells.record_jxv2[26] at 274.9 ps. Re-facing the buffers therefore did not
 remove the late branch. Its repair at global route was still running at
 landing, and the next step is to trace S6e's late branch the same way and
 to keep every gated branch of u_cells on one side of the row buffers.
+
+Setup with no register beside the row buffers (S7)
+---------------------------------------------------
+
+S6e's worst registers were traced at global route. They were not on a gated
+branch but on three leaves of the free register tree, 125 to 141 ps later
+than on the tree's estimate. All three hung from one branch net whose
+eleven pins lay west of the row buffers (the mesh loader's column, where the
+``mesh_data`` port registers stood beside their pins), in the channel
+between the first two buffers, and east of the third::
+
+    clknet_1_0__leaf_clk_regs  pins 11  hpwl 123.8  guides 429.2 um
+      bbox (2.8, 50.9) to (84.7, 92.7), driver at (76.1, 50.9)
+    row buffers at y = 50.9 to 92.9, x = 12.2 to 73.1
+
+M4, the only horizontal clock layer of a partition, is blocked over the
+buffers, so any clock net that joins registers on two sides of them runs
+round them, south of their lower edge and back. The tree is built on the
+straight-line estimate and cannot see that. The branch of
+``u_pixels.cell_clk`` (57 to 77 ps late) had the same shape on a smaller
+scale, round the third buffer's corner.
+
+The floorplan now leaves no room for a register beside the buffers on two
+sides. The buffers stand flush with the core's west edge, the mesh pins
+and the loader move below them on the west edge, and a soft placement
+blockage keeps cells out of the channel (only the tie cells of the unused
+inputs stand there, at the pins). Every row above the buffers' lower edge
+then lies east of them and joins the rest of the core from the south. The
+core and die are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup before repair (ps)
+     - hold before repair (ps)
+     - after repair (setup / hold, ps)
+     - global route wire
+   * - S6e
+     - -242.1
+     - -99.4
+     - not finished
+     - 233,579 um
+   * - S7
+     - -20.0
+     - +4.1
+     - +0.1 / +9.1
+     - 205,240 um
+
+S7's global route has no overflow (M2 at 52.1%, M4 at 30.5%). Its stages
+took 13 s (floorplan), 179 s (global placement and scan), 126 s (detailed
+placement), 563 s (tree) and 370 s (global route and repair) on 4 threads.

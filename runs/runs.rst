@@ -301,3 +301,13 @@ row says so).
      - 0
      - 0 router markers (197, 132, 132, 7, 0)
      - 69 cells added, 1 removed, 0 moved, 0 resized; 142 nets destroyed and routed again
+   * - S7
+     - ``dwe_setup``
+     - as S6e; row buffers flush with the core's west edge, no cell in their channel, mesh pins below them
+     - global route (detailed route running)
+     - +0.1 (global route); -20.0 (before repair); +30.0 (tree)
+     - 0 (-359.6 before repair)
+     - +9.1 (global route); +4.1 (before repair)
+     - 0
+     - not yet
+     - die 123.8 x 95.0 um; 205,240 um of global route (S6e 233,579)

@@ -8,8 +8,8 @@ read_checked_sdc $::env(SDC_DIR)/$design.func.sdc
 
 # CORE SIZE
 # The width gives the target utilization, but never less than the north row
-# (mesh loader, row buffers, channel and halo) or the spine face, each half of
-# which holds one group of pins.
+# (row buffers, channel and halo) or the spine face, each half of which holds
+# one group of pins.
 set buffers [block_instances]
 if {[llength $buffers] != 3} {
   utl::error FLW 11 "expected three row buffers, found [llength $buffers]"
@@ -24,7 +24,7 @@ set east_group [concat rst_n [bterm_names scan_*] [bterm_names cfg_*]]
 
 set area_width [core_width [standard_cell_area] [expr {3 * $buffer_width * $buffer_height}] \
   $core_height $utilization]
-set buffer_row [expr {$loader_width + 3 * $buffer_width + $buffer_channel + $macro_halo}]
+set buffer_row [expr {3 * $buffer_width + $buffer_channel + $macro_halo}]
 set pin_row [expr {2 * max([llength $west_group], [llength $east_group]) * $spine_pitch}]
 set core_width [expr {ceil(max($area_width, $buffer_row, $pin_row) / $site_width) * $site_width}]
 if {$core_width > $area_width + $site_width} {
@@ -41,21 +41,33 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROW BUFFERS
-# Along the north edge, east of the mesh loader. The first two face each other
-# across a channel, and the third faces east into the open rows, so that no
-# pin faces the loader's column. In S6 the first buffer faced the loader, the
-# registers that read it stood in that column, and the clock branch that they
-# shared with registers east of the buffers detoured round the buffers at
-# global route (70 to 107 ps late against 12 ps for the median register).
+# Along the north edge, flush with the west edge of the core. The first two
+# face each other across a channel, and the third faces east into the open
+# rows. No register may stand beside the buffers on two sides of them: a
+# clock net that joins such registers must run round the buffers, since M4
+# is blocked over them and M5 runs north-south. In S6 the mesh loader's
+# column west of the buffers and the cells in the channel shared tree nets
+# with registers east of the buffers, and global route gave those nets up to
+# four times their estimated length (registers 125 to 141 ps late in S6e).
 set core [[ord::get_db_block] getCoreArea]
 set west [expr {double([$core xMin]) / $dbu}]
 set north [expr {double([$core yMax]) / $dbu - $buffer_height}]
-set first [expr {$west + $loader_width}]
+set first $west
 set second [expr {$first + $buffer_width + $buffer_channel}]
 set third [expr {$second + $buffer_width}]
 foreach buffer $buffers x [list $first $second $third] orientation $buffer_orientations {
   place_macro -macro_name [$buffer getName] -orientation $orientation -location [list $x $north]
 }
+
+# CHANNEL BLOCKAGE
+# The channel carries the pins of the first two buffers, and global
+# placement puts no cell there. The blockage is soft, because the tie cells
+# of the buffers' unused inputs are placed at their pins.
+set block [ord::get_db_block]
+set channel [odb::dbBlockage_create $block \
+  [expr {round(($first + $buffer_width) * $dbu)}] [expr {round($north * $dbu)}] \
+  [expr {round($second * $dbu)}] [$core yMax]]
+$channel setSoft
 
 # SPINE FACE PINS
 # The dispatcher sits at the west end of the spine, so the footprints leave
@@ -67,8 +79,10 @@ place_pin_row $west_group $spine_layer south \
 place_pin_row $east_group $spine_layer south [expr {$middle + $spine_pitch}] $spine_pitch
 
 # MESH PINS
+# On the west edge below the row buffers, where the mesh loader stands.
 set mesh [bterm_names mesh_*]
-set mesh_start [expr {$north + $buffer_height / 2 - [llength $mesh] * $mesh_pitch / 2}]
+set mesh_middle [expr {(double([$core yMin]) / $dbu + $north - $macro_halo) / 2}]
+set mesh_start [expr {$mesh_middle - [llength $mesh] * $mesh_pitch / 2}]
 place_pin_row $mesh $mesh_layer west $mesh_start $mesh_pitch
 
 # TAPS

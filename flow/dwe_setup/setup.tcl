@@ -11,7 +11,6 @@ set core_margin 2.16
 set core_height 90.72               ;# the lane's, so that the top's upper row is even
 set macro_halo 2.16
 set buffer_channel 10.8             ;# between the first and second row buffer, pins on both sides
-set loader_width 10.0               ;# least room west of the row buffers for the mesh loader
 set buffer_orientations {MY R0 MY}  ;# west to east; the pins of R0 are on its west edge
 
 # PINS
