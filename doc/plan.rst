@@ -503,8 +503,8 @@ core less the macros).
      - spine face north on M5, ``fill_in_`` west and ``fill_out_`` east on M4, supply pins on M6
    * - ``dwe_setup``
      - 123.8 x 95.0
-     - three row buffers along the north edge, the mesh loader at the west
-     - mesh west on M4, spine face south on M5, supply pins on M5
+     - three row buffers along the north edge from the west core edge, no cell in the channel between the first two
+     - mesh west on M4 below the row buffers, spine face south on M5, supply pins on M5
    * - ``dwe_top``
      - 449.3 x 224.6 (L outline)
      - the partitions
