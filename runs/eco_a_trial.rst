@@ -163,3 +163,18 @@ and outline of L9 kept), ``slack`` (+27.8 ps setup, +6.6 ps hold), ``drc``,
 The bench, gate-level runs, coverage and mutants fail on one run, late_fill,
 which the ECO revision's RTL fails because of ECO B (``signoff/pending``).
 Lines are in ``runs/excerpts/signoff_EA2.txt``.
+
+The late_fill miss was traced to the bench, not to ECO B. With sign-off's
+simulator seed the core reset fell with four tiles in flight, and the
+bench's fetcher held those old tiles until a lane requested their slot
+again. After the reset lane 2 requested slot 3 with tag 3 for a tile of
+parity 1, and the fetcher then sent the old lane-2 tile on slot 3 with the
+same tag: all 32 beats were accepted, so the slot held parity-0 texels of
+another tile. The base revision passed by the luck of the numbers, since its
+lanes' requests after the reset never repeated an old slot and tag. The
+interface (Resets) requires the fetcher to be reset with ``rst_n`` and
+promises a drop only for a late beat that comes before its lane requests the
+slot again, so the bench now drops its old tiles once the block takes its
+first mesh node. late_fill then passes on both revisions with seeds 1 to
+20, and the ECO lane's bench, gate-level runs (both netlists, all four
+starts), coverage and mutants (30 of 30, control 17 of 20) pass.

@@ -762,6 +762,7 @@ module dwe_tb;
     duplicates_before = u_fetch.duplicates_sent;
     $display("core reset with %0d tiles in flight at cycle %0d", u_fetch.tile_order.size(), cycle);
     core_reset_now(0);
+    u_fetch.discard_old_tiles();
     u_fetch.duplicates = duplicates_before + 4;
     stop_after_frame();
     wait_frames_done(1);

@@ -24,7 +24,7 @@ module dwe_tb_fetch (
   int  latency_min = 0;
   int  latency_max = 0;
   bit  shuffle = 0;               // random tile and beat order
-  bit  keep_after_reset = 0;      // an unreset fetcher: old tiles are still sent
+  bit  keep_after_reset = 0;      // old tiles are still sent after a core reset, until discard_old_tiles()
   int  slow_lane = -1;            // one request of this lane waits slow_latency cycles
   int  slow_index = 0;
   int  slow_latency = 0;
@@ -38,7 +38,6 @@ module dwe_tb_fetch (
   bit [31:0]   tile_size [TILES];
   longint      tile_ready_cycle [TILES];
   int          tile_epoch [TILES];
-  bit          tile_held [TILES];   // old tile waiting for a new request on its slot
   int          tile_order [$];
 
   // EXPECTED REQUESTS AND PLAN
@@ -78,7 +77,6 @@ module dwe_tb_fetch (
   int  beat_index = 0;
   bit  beat_duplicate = 0;
   bit  rst_seen_low = 0;
-  longint release_cycle = 0;
   bit  request_waiting = 0;
   bit [47:0] request_waiting_data;
 
@@ -88,7 +86,6 @@ module dwe_tb_fetch (
     fill_data = '0;
     for (int i = 0; i < TILES; i++) begin
       tile_busy[i] = 0;
-      tile_held[i] = 0;
       tile_sent[i] = '0;
     end
     for (int i = 0; i < 4; i++) lane_requests[i] = 0;
@@ -235,7 +232,7 @@ module dwe_tb_fetch (
   endfunction
 
   function automatic bit tile_eligible(int tile);
-    return tile_busy[tile] && !tile_held[tile] && tile_ready_cycle[tile] <= cycle && tile_sent[tile] != '1;
+    return tile_busy[tile] && tile_ready_cycle[tile] <= cycle && tile_sent[tile] != '1;
   endfunction
 
   // Picks the next beat: in order from the oldest tile, or at random over every tile that is ready.
@@ -289,6 +286,24 @@ module dwe_tb_fetch (
     if (slow_pending) tiles_done_during_slow++;
   endfunction
 
+  // Old tiles are dropped once the block has taken its first mesh node, before
+  // any lane can request a slot again with the tag of an old tile. The beat on
+  // the port still completes.
+  function automatic void discard_old_tiles();
+    int old_tiles [$];
+    foreach (tile_order[k]) begin
+      if (tile_epoch[tile_order[k]] != epoch) old_tiles.push_back(tile_order[k]);
+    end
+    foreach (old_tiles[k]) begin
+      if (old_tiles[k] == beat_tile) begin
+        tile_sent[beat_tile] = '1;
+        tile_sent[beat_tile][beat_index] = 1'b0;
+      end else begin
+        retire(old_tiles[k]);
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
 
@@ -297,11 +312,8 @@ module dwe_tb_fetch (
     if (rst_n && rst_seen_low) begin
       rst_seen_low = 0;
       epoch++;
-      release_cycle = cycle;
       restart_lanes();
-      if (keep_after_reset) begin
-        foreach (tile_order[k]) tile_held[tile_order[k]] = 1;
-      end else begin
+      if (!keep_after_reset) begin
         foreach (tile_order[k]) tile_busy[tile_order[k]] = 0;
         tile_order.delete();
         fill_valid <= 1'b0;
@@ -350,7 +362,6 @@ module dwe_tb_fetch (
         end
         if (check_requests) check_request(req_data);
         tile_busy[tile] = 1;
-        tile_held[tile] = 0;
         tile_request[tile] = req_data;
         tile_sent[tile] = '0;
         tile_size[tile] = req_data[19] ? source_size_odd : source_size_even;
@@ -367,20 +378,6 @@ module dwe_tb_fetch (
         if (requests < MAX_REQUESTS) request_cycle[requests] = cycle;
         requests++;
         lane_requests[req_data[21:20]]++;
-
-        // old tiles on the slot of a new request go out now, mixed with the new beats
-        foreach (tile_order[k]) begin
-          if (tile_held[tile_order[k]] && tile_request[tile_order[k]][24:20] == req_data[24:20]) begin
-            tile_held[tile_order[k]] = 0;
-          end
-        end
-      end
-    end
-
-    // old tiles whose slot never comes back go out after a while
-    foreach (tile_order[k]) begin
-      if (tile_held[tile_order[k]] && cycle - release_cycle > 2000) begin
-        tile_held[tile_order[k]] = 0;
       end
     end
 
