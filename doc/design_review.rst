@@ -48,7 +48,7 @@ First review
      - After ``rst_n`` alone, late beats of an old tile land in a slot that was given to a new tile.
      - serious
      - The fetcher is reset with ``rst_n``. Beats carry a request tag and are counted by index, and a beat with no pending request or a stale tag is dropped and counted.
-     - bench run ``late_fill``
+     - bench run ``late_fill`` (late beats after a core reset, and beats with a stale tag on a pending slot)
    * - R7
      - A release synchronizer on ``hresetn`` loses an AHB-Lite access in the first cycle after release.
      - serious

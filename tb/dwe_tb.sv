@@ -764,12 +764,15 @@ module dwe_tb;
     core_reset_now(0);
     u_fetch.discard_old_tiles();
     u_fetch.duplicates = duplicates_before + 4;
+    u_fetch.stale_left = '{2, 2, 2, 2};
     stop_after_frame();
     wait_frames_done(1);
     check_stopped(1);
-    expected_drops = u_fetch.late_beats + u_fetch.duplicates_sent - duplicates_before;
-    $display("late beats %0d, repeated beats %0d", u_fetch.late_beats, u_fetch.duplicates_sent - duplicates_before);
+    expected_drops = u_fetch.late_beats + u_fetch.duplicates_sent - duplicates_before + u_fetch.stale_sent;
+    $display("late beats %0d, repeated beats %0d, wrong-tag beats %0d", u_fetch.late_beats,
+             u_fetch.duplicates_sent - duplicates_before, u_fetch.stale_sent);
     if (u_fetch.late_beats == 0) fail("no beat of a request from before the reset was sent after it");
+    if (u_fetch.stale_sent != 8 * 32) fail($sformatf("%0d wrong-tag beats sent, expected 256", u_fetch.stale_sent));
     poll_register(DROP_COUNT, 32'hFFFF_FFFF, expected_drops, "DROP_COUNT");
   endtask
 

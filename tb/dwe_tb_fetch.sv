@@ -29,6 +29,7 @@ module dwe_tb_fetch (
   int  slow_index = 0;
   int  slow_latency = 0;
   int  duplicates = 0;            // repeated beats to send, with wrong texels
+  int  stale_left [4];            // next tiles of each lane sent first with a wrong tag and wrong texels
   bit  check_requests = 1;        // request order, slots and tags against the case files
 
   // TILE TABLE
@@ -38,6 +39,8 @@ module dwe_tb_fetch (
   bit [31:0]   tile_size [TILES];
   longint      tile_ready_cycle [TILES];
   int          tile_epoch [TILES];
+  bit [31:0]   tile_stale [TILES];   // beats still to send with the wrong tag
+  bit [1:0]    tile_stale_tag [TILES];
   int          tile_order [$];
 
   // EXPECTED REQUESTS AND PLAN
@@ -66,6 +69,7 @@ module dwe_tb_fetch (
   int     beats_sent = 0;
   int     late_beats = 0;             // old-epoch beats taken after the reset
   int     duplicates_sent = 0;
+  int     stale_sent = 0;
   int     slow_tile = -1;
   bit     slow_pending = 0;
   longint slow_start = 0;
@@ -76,6 +80,7 @@ module dwe_tb_fetch (
   int  beat_tile = -1;
   int  beat_index = 0;
   bit  beat_duplicate = 0;
+  bit  beat_stale = 0;
   bit  rst_seen_low = 0;
   bit  request_waiting = 0;
   bit [47:0] request_waiting_data;
@@ -88,7 +93,10 @@ module dwe_tb_fetch (
       tile_busy[i] = 0;
       tile_sent[i] = '0;
     end
-    for (int i = 0; i < 4; i++) lane_requests[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      lane_requests[i] = 0;
+      stale_left[i] = 0;
+    end
     for (int i = 0; i < PLAN; i++) plan[i] = 0;
     restart_lanes();
   end
@@ -211,7 +219,7 @@ module dwe_tb_fetch (
     return {red[9:0], blue[9:0], luma[9:0]};
   endfunction
 
-  function automatic bit [255:0] beat(int tile, int index, bit corrupt);
+  function automatic bit [255:0] beat(int tile, int index, bit corrupt, bit stale);
     bit [255:0] data;
     bit [47:0]  request;
     int x;
@@ -227,7 +235,7 @@ module dwe_tb_fetch (
     data[244:240] = index[4:0];
     data[247:245] = request[24:22];
     data[249:248] = request[21:20];
-    data[251:250] = request[26:25];
+    data[251:250] = stale ? tile_stale_tag[tile] : request[26:25];
     return data;
   endfunction
 
@@ -242,6 +250,7 @@ module dwe_tb_fetch (
     int tile;
     beat_tile = -1;
     beat_duplicate = 0;
+    beat_stale = 0;
     foreach (tile_order[k]) begin
       if (tile_eligible(tile_order[k])) candidates.push_back(tile_order[k]);
     end
@@ -257,10 +266,22 @@ module dwe_tb_fetch (
       end
     end
     tile = shuffle ? candidates[$urandom_range(candidates.size() - 1)] : candidates[0];
+    beat_tile = tile;
+
+    // The wrong-tag beats go first, while no index of the tile has been
+    // received, so that only the tag check can drop them.
+    if (tile_stale[tile] != '0) begin
+      for (int b = 0; b < 32; b++) begin
+        if (tile_stale[tile][b]) free_beats.push_back(b);
+      end
+      beat_index = shuffle ? free_beats[$urandom_range(free_beats.size() - 1)] : free_beats[0];
+      beat_stale = 1;
+      return;
+    end
+
     for (int b = 0; b < 32; b++) begin
       if (!tile_sent[tile][b]) free_beats.push_back(b);
     end
-    beat_tile = tile;
     beat_index = shuffle ? free_beats[$urandom_range(free_beats.size() - 1)] : free_beats[0];
     if (duplicates_sent < duplicates && tile_sent[tile] != '0 && tile_epoch[tile] == epoch
         && $urandom_range(7) == 0) begin
@@ -325,6 +346,9 @@ module dwe_tb_fetch (
     if (fill_valid && fill_ready && beat_tile >= 0) begin
       if (beat_duplicate) begin
         duplicates_sent++;
+      end else if (beat_stale) begin
+        tile_stale[beat_tile][beat_index] = 0;
+        stale_sent++;
       end else begin
         tile_sent[beat_tile][beat_index] = 1;
         if (rst_n && tile_epoch[beat_tile] != epoch) late_beats++;
@@ -366,6 +390,12 @@ module dwe_tb_fetch (
         tile_sent[tile] = '0;
         tile_size[tile] = req_data[19] ? source_size_odd : source_size_even;
         tile_epoch[tile] = epoch;
+        tile_stale[tile] = '0;
+        if (stale_left[req_data[21:20]] > 0) begin
+          stale_left[req_data[21:20]]--;
+          tile_stale[tile] = '1;
+          tile_stale_tag[tile] = req_data[26:25] + 2'($urandom_range(3, 1));
+        end
         tile_ready_cycle[tile] = cycle + latency_min + $urandom_range(latency_max - latency_min);
         if (req_data[21:20] == slow_lane && lane_requests[req_data[21:20]] == slow_index) begin
           tile_ready_cycle[tile] = cycle + slow_latency;
@@ -386,7 +416,7 @@ module dwe_tb_fetch (
       if (beat_tile < 0) choose_beat();
       if (beat_tile >= 0) begin
         fill_valid <= 1'b1;
-        fill_data <= beat(beat_tile, beat_index, beat_duplicate);
+        fill_data <= beat(beat_tile, beat_index, beat_duplicate || beat_stale, beat_stale);
       end else begin
         fill_valid <= 1'b0;
       end
