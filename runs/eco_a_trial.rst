@@ -178,3 +178,11 @@ slot again, so the bench now drops its old tiles once the block takes its
 first mesh node. late_fill then passes on both revisions with seeds 1 to
 20, and the ECO lane's bench, gate-level runs (both netlists, all four
 starts), coverage and mutants (30 of 30, control 17 of 20) pass.
+
+With the bench fixed, EA2's whole run was repeated with ``--record``. Every
+check passed, 29 in all, among them bench (14 of 14), gatesim (22 of 22),
+coverage, mutants, equiv, frozen, slack (+27.8 ps setup, +6.6 ps hold), drc,
+ir and the goals (69 cells added or moved). The verdict was still SIGNOFF
+FAIL, on ``record`` alone, because the pending row that stood for the
+unrecorded run had nothing left under it. The row is removed, and the run's
+figures are in ``runs/signoff.csv``.

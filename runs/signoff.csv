@@ -15,6 +15,23 @@ dwe_lane,setup_slack_ns,0.027632
 dwe_lane,synth_cells,27152
 dwe_lane,timed_endpoints,10620
 dwe_lane,wire_length_um,134609
+dwe_lane_eco,bench_aniso4_pixels_per_kcycle,1000
+dwe_lane_eco,bench_aniso4_probes_per_kcycle,4000
+dwe_lane_eco,bench_cycles,35562
+dwe_lane_eco,bench_hit_pixels_per_kcycle,1000
+dwe_lane_eco,cell_area_um2,3921.52
+dwe_lane_eco,core_area_um2,9900.64
+dwe_lane_eco,die_area_um2,10782.7
+dwe_lane_eco,eco_cells_added_or_moved,69
+dwe_lane_eco,excepted_endpoints,0
+dwe_lane_eco,exceptions,2
+dwe_lane_eco,hold_slack_ns,0.006585
+dwe_lane_eco,period_ns,0.943
+dwe_lane_eco,power_mw,25.1978
+dwe_lane_eco,setup_slack_ns,0.027782
+dwe_lane_eco,synth_cells,27356
+dwe_lane_eco,timed_endpoints,10620
+dwe_lane_eco,wire_length_um,134881
 dwe_setup,bench_aniso4_pixels_per_kcycle,1000
 dwe_setup,bench_aniso4_probes_per_kcycle,4000
 dwe_setup,bench_cycles,27434
