@@ -14,6 +14,7 @@ THREADS ?= 4
 -include scripts/targets.mk
 -include eco/eco.mk
 -include flow/eco/eco_flow.mk
+-include scripts/views.mk
 
 .PHONY: ci bench early model-test synth clean signoff views
 
@@ -50,19 +51,11 @@ signoff: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.f
 	$(MAKE) scan-shift reset-four-state flat-timing check-targets
 
 # HAND-OFF VIEWS
-VIEWS_DIR := build/views
-
-views: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.final
-	@mkdir -p $(VIEWS_DIR)
-	for level in $(LEVELS); do \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.def build/$$level/6_final.spef $(VIEWS_DIR)/ && \
-	  for name in gds v def spef; do mv $(VIEWS_DIR)/6_final.$$name $(VIEWS_DIR)/$$level.$$name; done && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS_DIR)/ || exit 1; \
-	done
-	for level in dwe_lane dwe_setup; do \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib \
-	    build/$$level/$${level}_fast.lib $(VIEWS_DIR)/ || exit 1; \
-	done
+# Both revisions into build/views/base and build/views/eco. The views are
+# made by a make of their own once the layouts exist, because their rules
+# look for the layouts when the make file is read.
+views: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.final eco-layout
+	$(MAKE) --no-print-directory views-base views-eco
 
 # CONTINUOUS INTEGRATION
 ci: model-test bench lane-c2 lane-c2-test dwe_lane.check early

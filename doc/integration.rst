@@ -1,58 +1,284 @@
 Integration notes
 =================
 
-Dresden-DWE is delivered as the hard macro ``dwe_top`` with two hardened
-partition masters inside it. These notes list what the SoC must provide
-around it. Ports and registers are in the interface document.
+Dresden-DWE is delivered as the hard macro ``dwe_top``, an L-shaped block of
+449.28 x 224.64 um in ASAP7 that holds four instances of the partition
+``dwe_lane`` and one of ``dwe_setup``. It is delivered in two revisions, the
+base and the ECO revision, with the same outline, pins and registers. The
+ports and registers are specified in the interface document, and the
+floorplan and clocking in the plan.
+
+Only the lane has a final database so far, signed off in run L9, with its
+ECO revision from run EA2. Setup and the top have not yet been built to
+their final databases at the frozen RTL, so every figure of theirs below is
+marked as not yet measured.
 
 Clocks
 ------
 
-- ``clk`` (1.06 GHz) enters on the west edge at the spine. The block builds
-  its own balanced trunk to the partitions.
-- ``hclk`` (400 MHz) is asynchronous to ``clk``. Every crossing inside the
-  block is synchronized, so the two clocks need no phase relation.
-- In scan shift both clocks run at 100 MHz.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional period
+     - scan shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - west edge, at the middle of the spine, M4
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - 28 ps
+     - 8 ps
+   * - ``hclk``
+     - notch's inner edge, M4
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous, and the SoC need not relate their phases.
+Every crossing inside the block goes through a two-stage synchronizer and is
+bounded to one core period by ``set_max_delay``. Timing is closed at SS
+(0.63 V, 100 C) with 5% OCV on cells and nets and 10% on the SRAM macros,
+and hold also at FF.
+
+The block builds its own clock trunk from the ``clk`` pin to the partitions
+and balances its own registers against them, so the SoC only has to deliver
+``clk`` to the pin. In L9 the lane's registers have a mean insertion delay
+of 235.0 ps and a skew of 54.2 ps, as the targets check reads sign-off. The
+top's insertion delay at the outline at freeze is not yet measured.
 
 Resets
 ------
 
-- ``rst_n`` may be asserted and released at any time. The block
-  synchronizes both edges. It must be held low for at least 16 ``clk``
-  cycles with ``clk`` running.
-- The tile fetcher, and every register between it and ``fill_*``, must be
-  reset with ``rst_n``. The request-tag check does not make this optional: a
-  lane can repeat after a reset exactly the requests that it made before, so
-  an old beat can match a new request.
-- ``hresetn`` is released synchronously to ``hclk``, as AMBA systems do. It is
-  timed as an AHB-Lite input (1.0 ns) and must be held low for at least 4
-  ``hclk`` cycles.
-- ``test_mode`` selects the raw ``rst_n`` in place of the synchronizer, for
-  scan. It must be 0 in functional mode.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - assertion and release
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous, synchronized in the block on both edges
+     - 16 ``clk`` cycles with ``clk`` running
+   * - ``hresetn``
+     - ``hclk``
+     - synchronous to ``hclk``, timed as an AHB-Lite input
+     - 4 ``hclk`` cycles
+
+- A core reset closes ``mesh_ready``, ``req_valid``, ``fill_ready`` and
+  ``pix_valid`` within three ``clk`` edges after ``rst_n`` falls, and they
+  stay closed until 6 cycles after the synchronizer releases. The registers
+  keep their values, and the configuration is sent to the core again by
+  itself.
+- During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and
+  ``ahb_hrdata`` 0. A transfer in the first ``hclk`` cycle after release is
+  taken. The core keeps its configuration through a fabric reset.
+- The two resets may be asserted together, in any order, each for at least
+  its own minimum length.
+- ``test_mode`` must be 0 in functional mode. At 1 it bypasses the
+  synchronizer, so that ``rst_n`` resets the core directly during scan.
 
 Tile fetcher
 ------------
 
-- The fetcher answers each request with the 32 beats of the tile, in any
-  order, and selects the source image by the request's frame parity. Two
-  requests for one tile from two lanes are answered separately.
-- ``fill_ready`` is high except during a core reset, so the fetcher never
-  needs to buffer for the block.
-- The fetcher abuts the block's west edge. The fill port's budget is 380 ps
-  outside the block.
+The tile fetcher, and every register between it and ``fill_*``, must be
+reset with ``rst_n``. The request tag in the fill header does not make this
+optional, because after a core reset a lane can repeat exactly the requests
+that it made before, with the same slots and tags, and would then accept an
+old tile's beats.
 
-Power
------
+The fetcher answers each request with the 32 beats of the tile, in any order
+and interleaved with other tiles, and reads the source image of the
+request's frame parity. Two requests for one tile from two lanes are
+answered separately. ``fill_ready`` is high except during a core reset. The
+fetcher abuts the block's west edge.
 
-- We assume the SoC's C4 bumps on a 50 um grid per rail over the block, each
-  feeding the block's M9 straps over its 16 um pad.
-- The static IR-drop budget of 3% per rail is shared as 2.5% at the top and
-  0.5% in each partition, counting 2.0 mW for each SRAM macro.
+Ports and budgets
+-----------------
 
-Placement
+Every top port has a buffer next to its pin. The budgets below are the time allowed outside the block, for inputs and
+outputs alike, counted from the mean clock arrival at the block's registers.
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - edge and layer
+     - budget outside
+   * - mesh nodes
+     - ``mesh_*``
+     - ``clk``
+     - west, beside setup, M4
+     - 330 ps
+   * - tile requests
+     - ``req_*``
+     - ``clk``
+     - west, lower row, M4
+     - 420 ps
+   * - tile fills
+     - ``fill_*``
+     - ``clk``
+     - west, lower row, M4
+     - 380 ps
+   * - pixels
+     - ``pix_*``
+     - ``clk``
+     - south, below TOP-W, M5
+     - 500 ps
+   * - AHB-Lite
+     - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - notch's inner edge, M4
+     - 1.0 ns
+   * - scan
+     - ``scan_in``, ``scan_out`` (chains 0 to 10 on ``clk``, 11 on ``hclk``)
+     - both
+     - west, at the spine, M4
+     - 3.0 ns in scan shift
+   * - reset and mode
+     - ``rst_n``, ``test_mode``, ``scan_en``
+     - static
+     - west, at the spine, M4
+     - ``rst_n`` bounded to one core period
+
+The top's port timing against these budgets is not yet measured at the
+outline at freeze. Its last whole sign-off run (T5, on the first outline)
+failed on slack, and its port registers stood 57.5 ps from the mean arrival
+there, against a limit of 47.2 ps.
+
+Each partition port has 45% of the period (424 ps) outside it, in both
+directions. In L9 every lane path, the port paths with that budget
+included, meets setup with +27.6 ps at SS and hold with +6.3 ps at FF, and
+the port registers stand within 28.1 ps of the mean arrival. Setup's port
+timing is not yet measured.
+
+Floorplan and pins
+------------------
+
+The outline is a 2:1 box with its upper-right corner cut out for the ISP
+statistics block. The notch spans x = 291.60 to 449.28 um and y = 123.12 to
+224.64 um (157.68 x 101.52 um). It is a placement blockage and an
+obstruction on every routing layer, so the ISP block may use it entirely.
+No row or cell of the block lies within 2.16 um of it. The bounding box is
+100,926 um2, of which the L covers 84,919 um2.
+
+In the placement of run T8 all 583 pins stand on their sides and layers,
+with the 115 AHB-Lite pins on the notch's inner edge. Pins are at a pitch of
+0.24 um. The block routes on M1 to M7 (the lane on M1 to M6, setup on M1 to
+M5), and M8 and M9 carry only its supply.
+
+Power and IR drop
+-----------------
+
+The supply pins are the top's M9 straps, VDD and VSS, 1.6 um wide at a
+pitch of 12.5 um. The IR analysis assumes the SoC's C4 bumps on a 50 um grid
+per rail over the block, each feeding the M9 straps across its 16 um pad
+and not at a point. The feed points are generated from the top's floorplan
+by ``make power-sources``.
+
+The static IR-drop budget is 3% per rail, with 2.0 mW counted for each SRAM
+macro. Because a partition's cells see the drop of both levels, it is split
+as 2.5% at the top and 0.5% in each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+   * - ``dwe_lane``
+     - 0.5%
+     - 0.31% at 25.2 mW (L9)
+   * - ``dwe_setup``
+     - 0.5%
+     - not yet measured
+   * - ``dwe_top``
+     - 2.5%
+     - not yet measured at the outline at freeze
+
+Revisions
 ---------
 
-- The outline is an L. Its upper-right corner is left to the ISP statistics
-  block and is blocked on every layer.
-- The mesh, tile request and fill pins are on the west edge, the pixel pins
-  on the south edge, and the AHB-Lite pins on the notch's inner edge.
+The ECO revision carries ECO A in the lane master and ECO B in the top.
+Both are applied to the frozen routed databases. Ports, pins, pin order,
+outline and clock trees are those of the base revision, so the SoC's
+floorplan and the abstracts' pins do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen at
+     - base revision
+     - ECO revision
+   * - ``pix_data`` components
+     - the normalized sum, truncated
+     - rounded half to even, so equal to the base value or 1 above it
+   * - lane choice
+     - a lane without credit stalls the dispatcher
+     - the footprint goes to the next lane with a credit
+   * - ``req_data`` lane, slot and number of requests
+     - follow from the frame alone
+     - depend on timing
+   * - registers, ``ID``, beats and flags at every port
+     - as specified
+     - the same
+
+ECO A added 69 cells to the lane master and moved none (EA2). Setup is the
+same in both revisions. ECO B has not yet been applied to a final top.
+
+Views
+-----
+
+``make views`` builds both revisions' layouts and then their views, into
+``build/views/base`` and ``build/views/eco``. A single level is made by
+``make views-REVISION-LEVEL`` (for example ``views-eco-dwe_lane``). The
+parasitics are copied from each level's sign-off run (``build/signoff/LEVEL``,
+and ``LEVEL_eco`` for the ECO lane and top), so those runs must exist. A
+missing input stops the target and names the file. The ECO revision takes
+setup's base views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, streamed from the final DEF with the kit's cell layouts
+   * - ``LEVEL.v``
+     - final netlist, without taps and fillers
+   * - ``LEVEL.lef``
+     - abstract, written at SS
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, one OpenROAD session each, from the functional SDC without driving cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - sign-off's extracted parasitics at SS, TT and FF
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, written out resolved
+
+The committed SDC sources a script installed with the sign-off command,
+which finds the register nearest the mean clock arrival. The hand-off SDC
+is therefore read with the final database, the libraries and sign-off's
+parasitics of all three corners in one session and written again with
+``write_sdc``. Every port delay then names that register's clock pin by
+``-reference_pin``. In scan shift the kit's clock gates pass no rising edge
+while their enable is held, so the reference register there is one that the
+clock reaches directly. The written reason of each timing exception stays in
+the committed SDC of the same name, because ``write_sdc`` keeps no comments.
+
+The target fails if the result still sources a file, or if it does not read
+back without a warning in a fresh ``sta`` session against the hand-off
+netlist. ``make views-sdc-test`` shows both refusals on bad inputs.
+
+The SRAM macros have no layout of their own in the kit, so their cells in
+the GDS are empty.
+
+So far the lane's views of both revisions have been built and checked, from
+L9 and from the ECO lane of EA2. Setup's and the top's views have not been
+built, since neither has a final database yet.
