@@ -41,14 +41,20 @@ early: build/dwe_lane/3_place.odb build/dwe_setup/1_synth.v build/dwe_top/1_synt
 
 # SIGN-OFF
 # Every level from its RTL to GDS, then the whole sign-off run of each level,
-# partitions first, because the top's levels check reads their runs.
+# partitions first, because the top's levels check reads their runs. The ECO
+# revision follows on the base's routed databases.
 SIGNOFF_THREADS ?= 8
+ECO_LEVELS := dwe_lane_eco dwe_top_eco
 
 signoff: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.final
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level; \
 	done
 	$(MAKE) scan-shift reset-four-state flat-timing check-targets
+	$(MAKE) eco-layout
+	for level in $(ECO_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level; \
+	done
 
 # HAND-OFF VIEWS
 # Both revisions into build/views/base and build/views/eco. The views are
