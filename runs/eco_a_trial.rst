@@ -184,5 +184,6 @@ check passed, 29 in all, among them bench (14 of 14), gatesim (22 of 22),
 coverage, mutants, equiv, frozen, slack (+27.8 ps setup, +6.6 ps hold), drc,
 ir and the goals (69 cells added or moved). The verdict was still SIGNOFF
 FAIL, on ``record`` alone, because the pending row that stood for the
-unrecorded run had nothing left under it. The row is removed, and the run's
-figures are in ``runs/signoff.csv``.
+unrecorded run had nothing left under it. The row was removed and the run repeated
+with ``--record``, which gave ``SIGNOFF PASS dwe_lane_eco`` (29 checks
+passed; ``runs/excerpts/signoff_EA2.txt``, ``runs/signoff.csv``).
