@@ -539,3 +539,26 @@ stopped after global route, as planned.
      - 876
 
 Not run on T8: detailed route, the ECO stage, final, sign-off, IR drop.
+
+The top on S7's setup views (T9, side run)
+------------------------------------------
+
+T9 is T8's flow on setup's S7 floorplan, whose mesh pins moved below the
+row buffers on its west edge (the top's mesh pins follow them). It ran in a
+side folder on L9's final views and on setup views written from S7's
+global-route database with placement parasitics, one corner a session,
+because S7 was still being routed. Setup's outline, pins and obstructed
+layers (M1 to M5 over the whole block) are the same in those views as in
+its final ones, so T9's layout stands for the top. Its timing is judged
+again at sign-off on setup's final views.
+
+- Placement: as in T8, 10,821 cells in TOP-W (1,916 of 9,124 um2) and 154
+  east spine registers at each lane. The floorplan check passes.
+- Tree: the partition pins met their targets within 16 ps (u_setup 341.2
+  against 341.4 ps). 315 port registers came more than 20 ps early against
+  T8's 93, most of them ``u_fill_distribute.texels`` at about 48 ps, and got
+  510 delay buffers. Each buffer is followed by a new parasitic estimate of
+  the whole top, so the stage took 3,839 s against T8's 1,021.
+- Global route: no overflow (M2 at 19.5%, M4 at 16.5%). Setup -4.2 ps and
+  hold -16.9 ps before repair, +19.6 and +6.6 ps after it, with 1,374 hold
+  buffers (T8: 336).
