@@ -140,7 +140,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A new cell that abuts a flop can leave one of the flop's pins with no
+# access point (S7: DRT-1231 at the same scan input in two runs), so the new
+# cells keep a site free on each side.
+foreach inst $movable {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement {*}$legalize
+foreach inst $movable {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
