@@ -562,3 +562,11 @@ again at sign-off on setup's final views.
 - Global route: no overflow (M2 at 19.5%, M4 at 16.5%). Setup -4.2 ps and
   hold -16.9 ps before repair, +19.6 and +6.6 ps after it, with 1,374 hold
   buffers (T8: 336).
+- Detailed route: no marker after eight passes (9,461, 1,890, 1,547, 67,
+  11, 8, 8, 0 violations) in 6,351 s on 8 threads, against T5's 173
+  minutes.
+- ECO stage: on the extracted routes setup read +14.5 ps and hold -26.8 ps
+  at FF before repair and +6.0 ps after it (65 hold buffers, 272 cells added
+  or resized, 2,063 nets to route again). Its router pass was stopped after
+  its first iteration (4,491 violations) to give the cores to setup's ECO
+  stage, so T9 has no final database.
