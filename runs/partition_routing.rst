@@ -539,3 +539,33 @@ core and die are unchanged.
 S7's global route has no overflow (M2 at 52.1%, M4 at 30.5%). Its stages
 took 13 s (floorplan), 179 s (global placement and scan), 126 s (detailed
 placement), 563 s (tree) and 370 s (global route and repair) on 4 threads.
+
+S7 was then routed in detail with no marker after seven passes (6,806, 664,
+386, 22, 7, 0 violations) in 4,356 s on 7 threads. On its extracted routes
+the ECO stage found no setup miss and 23 hold endpoints at FF, and added 24
+hold buffers. Its router pass did not finish in three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage run
+     - nets routed again before the pass
+     - result
+   * - as in L9
+     - the 71 nets that the resizer changed
+     - DRT-1231 (no access point) at ``u_spread_root.stage[10].payload_q[57]`` SI in the third iteration; routed again, then DRT-1231 at ``u_length_share.stage[2].payload_q[4]`` D in the same iteration of the second attempt; stopped in the third
+   * - with the nets of the 254 cells beside new or resized cells
+     - 470
+     - the same two pins in the same order (the second attempt destroyed the first pin's net and 42 nets around it)
+   * - as the second, with a free site beside each new cell while it is legalized
+     - 476
+     - DRT-1231 at the same first pin; stopped
+
+Both pins stand among abutting scan flops 5 to 30 um from any new cell, and
+the main route reached them without a marker. The error comes in the
+router's third iteration, after the pin access of the routed database has
+been built again, and each attempt costs a whole pass (about 45 minutes
+here). The next attempt is to route every signal net again from its global
+guides once the hold buffers are placed, which is what the main route did,
+so that no kept wire is part of any pin's access. Setup therefore has no
+final database, views or sign-off run yet.

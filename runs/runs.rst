@@ -304,10 +304,20 @@ row says so).
    * - S7
      - ``dwe_setup``
      - as S6e; row buffers flush with the core's west edge, no cell in their channel, mesh pins below them
-     - global route (detailed route running)
+     - detailed route, no marker; ECO stage stopped three times on DRT-1231
      - +0.1 (global route); -20.0 (before repair); +30.0 (tree)
      - 0 (-359.6 before repair)
-     - +9.1 (global route); +4.1 (before repair)
+     - +9.1 (global route); +4.1 (before repair); 23 endpoints at FF on the extracted routes, 24 hold buffers in the ECO stage
      - 0
-     - not yet
+     - 0 router markers after detailed route
      - die 123.8 x 95.0 um; 205,240 um of global route (S6e 233,579)
+   * - T9
+     - ``dwe_top``
+     - RTL of ``016c88c``; L9 final views, setup views from S7's global route (estimate)
+     - detailed route, no marker; ECO stage stopped in its router pass (side run)
+     - +19.6 (global route); +14.5 (extracted, before the ECO stage)
+     - 0
+     - +6.6 (global route); -26.8 extracted, +6.0 after the ECO stage's repair
+     - 0
+     - 0 router markers after detailed route (106 min)
+     - die 449.3 x 224.6 um; 1,374 hold buffers at global route, 510 port-register delay buffers
