@@ -561,8 +561,9 @@ hold buffers. Its router pass did not finish in three runs:
      - 476
      - DRT-1231 at the same first pin; stopped
 
-Both pins stand among abutting scan flops 5 to 30 um from any new cell, and
-the main route reached them without a marker. The error comes in the
+Both pins stand among abutting scan flops, and the main route reached them
+without a marker. The free site beside the new cells did not change the
+first stop, so the new cells are not the likely cause. The error comes in the
 router's third iteration, after the pin access of the routed database has
 been built again, and each attempt costs a whole pass (about 45 minutes
 here). The next attempt is to route every signal net again from its global
