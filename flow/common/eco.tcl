@@ -140,16 +140,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# A new cell that abuts a flop can leave one of the flop's pins with no
-# access point (S7: DRT-1231 at the same scan input in two runs), so the new
-# cells keep a site free on each side.
-foreach inst $movable {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement {*}$legalize
-foreach inst $movable {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -164,42 +155,6 @@ foreach name [lsort -unique $touched] {
     incr rerouted
   }
 }
-
-# The router finds no access point at a pin hemmed in by the kept wires of
-# its neighbours (setup, S7: DRT-1231 at flop inputs beside new hold
-# buffers, twice, each costing a whole pass of the router). Every signal net
-# of a cell that abuts a new or resized cell is therefore routed again too.
-set radius [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    lappend cells $inst
-  }
-}
-set neighbours {}
-foreach inst $movable {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $radius}]
-  set y0 [expr {[$box yMin] - $radius}]
-  set x1 [expr {[$box xMax] + $radius}]
-  set y1 [expr {[$box yMax] + $radius}]
-  foreach cell $cells {
-    set other [$cell getBBox]
-    if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
-      dict set neighbours [$cell getName] $cell
-    }
-  }
-}
-foreach cell [dict values $neighbours] {
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-utl::info FLW 44 "[dict size $neighbours] cells abut new or resized cells; their nets are routed again"
 
 # The router left spacing markers at single SRAM pins; those nets are routed
 # again. The report writes names as the database holds them, escapes and all.
@@ -252,25 +207,7 @@ proc eco_detailed_route {results} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    # The wires that hem the pin in belong to the cell's other nets and to
-    # its neighbours, so those lose their wires as well.
-    set box [$inst getBBox]
-    set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-    set count 0
-    foreach cell [$block getInsts] {
-      set other [$cell getBBox]
-      if {[$other xMin] < [$box xMax] + $margin && [$other xMax] > [$box xMin] - $margin &&
-          [$other yMin] < [$box yMax] + $margin && [$other yMax] > [$box yMin] - $margin} {
-        foreach cell_iterm [$cell getITerms] {
-          set cell_net [$cell_iterm getNet]
-          if {$cell_net ne "NULL" && [$cell_net getSigType] eq "SIGNAL" && [$cell_net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$cell_net getWire]
-            incr count
-          }
-        }
-      }
-    }
-    utl::warn FLW 51 "no access point at $inst_name/$pin_name: [$net getName] and $count nets around it routed again, attempt [expr {$attempt + 1}]"
+    utl::warn FLW 51 "no access point at $inst_name/$pin_name: [$net getName] routed again, attempt [expr {$attempt + 1}]"
   }
 }
 # The resizer drops the wires of the nets that it changes itself (L7: four
