@@ -563,7 +563,9 @@ hold buffers. Its router pass did not finish in three runs:
 
 Both pins stand among abutting scan flops, and the main route reached them
 without a marker. The free site beside the new cells did not change the
-first stop, so the new cells are not the likely cause. The error comes in the
+first stop, so the new cells are not the likely cause. Both changes to the
+ECO stage (``f00bf0c``, ``1d33c67``) are taken out again, so that the lane's
+stages keep the inputs of its signed-off run. The error comes in the
 router's third iteration, after the pin access of the routed database has
 been built again, and each attempt costs a whole pass (about 45 minutes
 here). The next attempt is to route every signal net again from its global
