@@ -12,58 +12,63 @@ at 4:1.
 
 ![dwe_top placed](doc/images/dwe_top_placed.png)
 
-The picture is the top at its outline at freeze after global route (run T8,
+The picture is the top at its outline at freeze after global route (run T9,
 a side run on estimate views of setup): the L of 449.28 x 224.64 um with the
 notch at the upper right, setup and LANE0 in the upper row, TOP-W with the
 dispatcher, reorder buffer and miss arbiter at the spine's west end, and
-LANE1 to LANE3 in the lower row, LANE3 at the east edge. The top has not
-been routed at this outline yet. The routed lane (L9) and the pictures of
+LANE1 to LANE3 in the lower row, LANE3 at the east edge. T9 then routed it
+in detail with no marker; it has no final database yet. The routed lane (L9) and the pictures of
 earlier runs are in `doc/images/`.
 
 ## Status
 
-Not signed off: only `dwe_lane` gives `SIGNOFF PASS`. The RTL is frozen at
-commit `016c88c` (`doc/plan.rst`, RTL freeze), after a review of the first
-full pass set `SETUP_PIXELS` = 1, removed the second footprint bus and put
-a register stage at each end of every long spine bus.
+Not signed off as a whole: `dwe_lane` and the ECO lane give `SIGNOFF PASS`,
+setup is routed but has no sign-off run, and the top has no sign-off run at the outline at
+freeze. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze),
+after a review of the first full pass set `SETUP_PIXELS` = 1, removed the
+second footprint bus and put a register stage at each end of every long
+spine bus.
 
-- Lane (run L9, flow of `aae4d66`, whose lane inputs are unchanged since,
-  sign-off configuration of `f1aae85`): routed with no marker, ECO stage two
-  hold buffers, whole `signoff run --record` **SIGNOFF PASS** (27 checks).
+- Lane (run L9): routed with no marker, whole `signoff run --record`
+  **SIGNOFF PASS** (27 checks, +27.6 ps setup at SS, +6.3 ps hold at FF).
   Scan shift, the four-state reset, `make check-targets` for the lane and the
-  ECO A margin pass on its netlist.
-- Setup: not closed. At one pixel per cycle (34,564 cells, 123.77 x 95.04 um)
-  its tree meets timing on the placement estimate, but global route reads
-  -142.8 to -242.1 ps of setup before repair, because some gated clock
-  branches come 70 to over 100 ps later at global route than on the
-  estimate. Three tree changes (S6 to S6c) and a re-facing of the row
-  buffers (S6e) did not cure it (`runs/partition_routing.rst`). Setup has no
-  routed database, final, views or sign-off run at the frozen RTL.
-- Top: the new outline and floorplan (TOP-W holding the top's units, LANE3 at
-  the east edge, east spine registers at the lane pins) pass the floorplan
-  and channel checks, and T8 met timing at global route (+5.6 ps setup,
-  +6.3 ps hold, no overflow) on L9's views and setup's estimate views. It
-  needs setup's final views before it can be built for sign-off. Its
+  ECO A margin pass on its netlist. The lane's stage inputs at this commit
+  are those of L9 (two changes to the ECO stage tried on S7 were taken out
+  again).
+- Setup (run S7): global route met timing (+0.1 ps setup, +9.1 ps hold
+  after repair, against -242.1 ps before repair in S6e) once the floorplan
+  left no register beside the row buffers on two sides, and detailed route
+  ended with no marker. Its ECO stage, which adds 24 hold buffers on the
+  extracted routes, stopped three times on a router error (DRT-1231, no
+  access point at a scan flop's pin) in the router's third iteration, so
+  setup has no final database, views or sign-off run yet
+  (`runs/partition_routing.rst`).
+- Top (run T9, a side run): built on L9's final views and on setup views
+  written from S7's global-route database. Global route met timing with no
+  overflow (+19.6 ps setup, +6.6 ps hold after repair), and detailed route
+  ended with no marker in 106 minutes (T5: 173).
+  Its ECO stage was stopped in its router pass to give the cores to setup's,
+  so the top has no final database or sign-off run at this outline; its
   recorded sign-off run is still T5 of the first outline (SIGNOFF FAIL).
 - Function: the top bench passes every run at one pixel per cycle (1000
-  pixels per kcycle on hits and at 4:1, 4000 probes), coverage is 100% at
-  every level with no exclusion, and the benches of the ECO revision pass.
-- ECO A (round half to even in the lane's normalize stage) and ECO B (the
-  dispatcher passes over a lane without credit) are specified, in the model
-  under an option with their tests, and written as patches in `eco/` with
-  their benches (`make eco-check`). The functional ECO stage
-  (`flow/eco/functional_eco.tcl`) copies the changed cones into the frozen
-  routed database with every other cell locked: on L8's lane ECO A added 68
-  cells, moved none, routed with no marker and passed sign-off's `equiv` and
-  `frozen` items (run EA1). On the signed-off lane L9 it added 69 cells and
-  moved none, with no router marker (EA2); EA2's whole run passes 25 checks,
-  `equiv`, `frozen`, `slack` and the disturbance goal among them. The ECO
-  revision's RTL fails the bench's `late_fill` run because of ECO B, which
-  fails EA2's bench, gate-level, coverage and mutant checks
-  (`signoff/pending`), so neither ECO is signed off.
+  pixels per kcycle on hits and at 4:1, 4000 probes), and coverage is 100%
+  at every level with no exclusion. The bench's `late_fill` run now follows
+  the interface's reset rule for the tile fetcher, and it also sends beats
+  with a stale request tag, which a lane with its tag compare forced true
+  fails.
+- ECO A (round half to even in the lane's normalize stage) on the signed-off
+  lane L9 added 69 cells and moved none, with no router marker, and its whole
+  recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks; run EA2).
+  ECO B (the dispatcher passes over a lane without credit) is specified,
+  patched and passes its benches; its layout on the top's routed database has
+  not been run, because the top has no final database yet.
+- Hand-off: `make views` builds both revisions' views, with the SDC written
+  out resolved and read back alone; only the lane's exist so far.
+  `doc/integration.rst` holds the integration notes.
 
-The lane's figures come from L9, the top's floorplan figures from T8, and
-the function figures from the benches at commit `8f49cd7`. Sign-off figures
+The lane's figures come from L9, setup's from S7, the top's from T8 and T9,
+and the function figures from the benches at commit `c9b07de`. Every figure
+of this README stands at commit `ab8bd83` or earlier. Sign-off figures
 are in `runs/signoff.csv`; key report lines are in `runs/excerpts/`.
 
 | target | limit | measured | run |
@@ -80,25 +85,25 @@ are in `runs/signoff.csv`; key report lines are in `runs/excerpts/`.
 | lane setup and hold slack, extracted | 0 | +27.6 ps (SS), +6.3 ps (FF) | L9 sign-off |
 | lane port-register skew (SS) | 47.2 ps | 28.1 ps | L9 sign-off, `make check-targets` |
 | lane static IR drop | 0.5% | 0.31% | L9 sign-off |
-| setup setup and hold slack | 0 | open: -63.7 ps and -0.7 ps at best after repair at global route | side run of S6 |
-| top setup and hold slack | 0 | +5.6 ps (SS), +6.3 ps (FF) at global route, estimate; extracted not run | T8 |
+| setup setup and hold slack | 0 | +0.1 ps and +9.1 ps at global route after repair; routed with no marker; extracted not measured (ECO stage open) | S7 |
+| top setup and hold slack | 0 | +19.6 ps (SS), +6.6 ps (FF) at global route; +14.5 and -26.8 ps extracted before the ECO stage, on setup's estimate views | T9 |
 | top static IR drop | 2.5% (3.0% over the levels) | not run at the new outline; T5 VSS 12.08% | T5 sign-off |
 | top port-register skew (SS) | 47.2 ps | not run at the new outline; T5 57.5 ps | T5 sign-off |
-| top global route | 0 overflow | 0 | T8 |
+| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers (106 min) | T9 |
 | die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | `doc/plan.rst`, T8 |
 | plain channels between partitions | 10 um | 4.34 um | `make check-targets` on the trial placement |
-| starting utilization | lane 44%, setup 52% | 43.83%, 52.07% | L9, S6 |
+| starting utilization | lane 44%, setup 52% | 43.83%, 51.99% | L9, S7 |
 | SLVT share | 25% of cells | lane 12.2% | `make check-targets` on L9 |
 | DRC beyond a stock block's classes | 0 | lane 0 | L9 sign-off |
 | scan shift through every chain | every chain | lane 2 of 2 (2,339 scan flops) | `make scan-shift-dwe_lane` on L9 |
 | four-state reset | no unknown control output | lane 5 of 5 known | `make reset-four-state-dwe_lane` on L9 |
 | ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L9 |
 | ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA2, `scripts/eco_disturbance.tcl` and sign-off's goals |
-| sign-off verdict | `SIGNOFF PASS` | lane PASS; setup not run at the frozen RTL; top FAIL (T5, first outline) | L9, T5 |
+| sign-off verdict | `SIGNOFF PASS` | lane PASS, ECO lane PASS; setup not run at the frozen RTL; top FAIL (T5, first outline) | L9, EA2, T5 |
 
-Open items stand in `signoff/pending`: setup's timing at global route and
-its clock slew, and the top's rows, which stand as in T5 until the top is
-built at the new outline on setup's final views.
+Open items stand in `signoff/pending`: setup's ECO stage and its clock
+slew, and the top's rows, which stand as in T5 until the top is built at the
+new outline on setup's final views.
 
 ## Using it
 
@@ -124,8 +129,8 @@ Other targets:
 | `make place` | every level placed, with reports and pictures under `build/LEVEL/reports` |
 | `make dwe_lane.views` | the lane's LEF and Liberty views for the top (one corner a session) |
 | `make LEVEL.final` | a level through clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | every level to GDS, the whole sign-off run of each, and the project's own checks |
-| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every level to GDS, the whole sign-off run of each, the project's own checks, then the ECO revision's layout and the sign-off runs of its lane and top |
+| `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty, netlist, SPEF per corner, resolved SDC by mode); `make views-sdc-test` shows the SDC check failing on a sourcing SDC |
 | `make scan-shift`, `make reset-four-state` | the scan shift and four-state reset simulations of the final netlists |
 | `make flat-timing`, `make check-targets` | flat timing of the hierarchy, and the targets that `signoff` does not measure |
 | `make eco-margins` | slack and free area at the stages that the two ECOs change |
