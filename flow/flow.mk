@@ -39,8 +39,10 @@ $(call stamp,$(FLOW_BUILD)/$(1)/3_place.sha256,$(FLOW_BUILD)/$(1)/2_floorplan.sh
   $(FLOW_SCAN)/scan_replace.tcl $(FLOW_SCAN)/scan_stitch.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/4_clock.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 \
   flow/$(1)/clock.tcl flow/common/clock_procs.tcl)
-$(call stamp,$(FLOW_BUILD)/$(1)/5_route.sha256,$(FLOW_BUILD)/$(1)/4_clock.sha256 flow/common/route.tcl)
-$(call stamp,$(FLOW_BUILD)/$(1)/5_3_eco.sha256,$(FLOW_BUILD)/$(1)/5_route.sha256 flow/common/eco_extract.tcl flow/common/eco.tcl)
+$(call stamp,$(FLOW_BUILD)/$(1)/5_route.sha256,$(FLOW_BUILD)/$(1)/4_clock.sha256 flow/common/route.tcl \
+  $(wildcard flow/$(1)/route_options.tcl))
+$(call stamp,$(FLOW_BUILD)/$(1)/5_3_eco.sha256,$(FLOW_BUILD)/$(1)/5_route.sha256 flow/common/eco_extract.tcl flow/common/eco.tcl \
+  $(wildcard flow/$(1)/eco_options.tcl))
 $(call stamp,$(FLOW_BUILD)/$(1)/6_final.sha256,$(FLOW_BUILD)/$(1)/5_3_eco.sha256 flow/common/final.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/image.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/image.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/report.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/report.tcl)

@@ -1,5 +1,10 @@
 source [file dirname [info script]]/../$::env(DESIGN)/setup.tcl
 source $flow_dir/common/clock_procs.tcl
+# A level's options for this stage alone stand in flow/LEVEL/eco_options.tcl,
+# so that setting one redoes this stage and not the stages before it.
+if {[file exists $flow_dir/$design/eco_options.tcl]} {
+  source $flow_dir/$design/eco_options.tcl
+}
 set_thread_count $::env(ROUTE_THREADS)
 
 read_db $results/5_2_route.odb
@@ -175,6 +180,7 @@ if {[file exists $results/reports/5_route_drc.rpt]} {
 # A pass of the router visits every tile, however few nets changed, so it
 # runs only when a net lost its wires.
 global_route -end_incremental
+
 # The router can stop on a pin that it finds no access point for, on a net
 # that the ECO did not touch (L5: DRT-1231 on u_tags.g_slot[2].stored_tag[0]
 # SE, in its third pass). That net loses its wires too, and the route runs
@@ -221,6 +227,24 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 43 "$rerouted nets lost their wires here, $unrouted signal nets have none"
+# A level may route every net again from its guides once the new cells stand
+# (eco_route_all), when any net has lost its wires. The router stops with
+# DRT-1231 when a kept wire in its window ends on a pin none of whose access
+# points lie in that window; S7's route on the kept wires stopped so three
+# times, at a new pin each time (runs/partition_routing.rst). With no wire
+# kept, the stage routes as the detailed route stage does, from the guides
+# that global route left in the database and the incremental pass above
+# renewed for the changed nets.
+if {[info exists eco_route_all] && $eco_route_all && $unrouted > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 52 "every net routed again from its guides: $cleared more nets lost their wires"
+}
 if {$unrouted > 0} {
   eco_detailed_route $results
 }

@@ -1,5 +1,11 @@
 source [file dirname [info script]]/../$::env(DESIGN)/setup.tcl
 source $flow_dir/common/clock_procs.tcl
+# A level's options for the route stages alone stand in
+# flow/LEVEL/route_options.tcl, so that setting one redoes routing and not the
+# stages before it.
+if {[file exists $flow_dir/$design/route_options.tcl]} {
+  source $flow_dir/$design/route_options.tcl
+}
 set_thread_count $::env(ROUTE_THREADS)
 set step $::env(ROUTE_STEP)
 
