@@ -572,3 +572,94 @@ here). The next attempt is to route every signal net again from its global
 guides once the hold buffers are placed, which is what the main route did,
 so that no kept wire is part of any pin's access. Setup therefore has no
 final database, views or sign-off run yet.
+
+The partitions built again on a new machine (L10, S8)
+-----------------------------------------------------
+
+The build folder was lost with the machine that held it, so every stage was
+redone from the committed files in an empty folder, at commit ``fe2b6ed``
+(RTL of ``016c88c``). The new machine is about four times faster per
+stage. Both levels ran side by side: 4 threads a stage, the router 7
+threads for the lane and 8 for setup.
+
+L10 is the lane on L9's flow: the route stages' hook for per-level options
+(the lane has none) and the ECO stage's rerouting option (the lane has none)
+leave its commands as they were. It gave L9's figures at every stage: +24.4
+and +7.8 ps after the tree, -0.2 and +10.1 ps at global route, no marker
+after six router passes (3,677, 267, 84, 2, 2, 0), +27.8 and +5.2 ps on the
+extracted routes before the ECO stage, two hold buffers and a route to no
+marker (206, 196, 196, 8, 0), and in its whole recorded sign-off run
+**SIGNOFF PASS** with 27 checks, +27.6 ps setup at SS and +6.3 ps hold at
+FF, the same 16 figures as L9 in ``runs/signoff.csv``. Scan shift (2
+chains, 3,576 cycles) and the four-state reset (5 control outputs known)
+pass on its final netlist.
+
+S8 is S7's flow with the ECO stage's option ``eco_route_all``
+(``flow/dwe_setup/eco_options.tcl``): once the stage has changed any net,
+every signal and clock net loses its wires and is routed again from the
+guides that global route left in the database. Its stages up to the
+detailed route gave S7's figures: +30.0 and +10.8 ps after the tree, -20.0
+and +4.1 ps at global route before repair, no overflow, and no marker after
+six router passes (6,806, 664, 386, 22, 7, 0). The ECO stage read +21.6 ps
+of setup and -2.4 ps of hold on the extracted routes, added 24 hold buffers
+(+6.2 ps after repair), cleared all 42,856 nets and routed them to no
+marker in seven passes (6,816, 693, 353, 13, 1, 1, 0). Its own extraction
+afterwards read +24.5 ps setup and +3.9 ps hold.
+
+A first try of S8 (S8a) raised the hold margin of the repair after global
+route from 10 to 18 ps, so that the extracted routes would leave the ECO
+stage nothing to buffer. 4,299 endpoints then fell under the margin, and
+about 2,500 hold buffers (42,596 cells to 45,098) overflowed the incremental
+global route inside the repair, which stopped with GRT-0232 (congestion too
+high). Setup's hold endpoints are crowded between 4 and 18 ps, most of them
+scan-shift paths between abutting flops; the margin stayed at 10 ps and the
+ECO stage's full reroute took the 24 buffers instead.
+
+.. list-table:: Stage times on the new machine, 4 threads (router 7 lane, 8 setup)
+   :header-rows: 1
+
+   * - stage
+     - lane L10 (s)
+     - setup S8 (s)
+   * - floorplan
+     - 8
+     - 7
+   * - global placement and scan
+     - 102
+     - 89
+   * - detailed placement and repair
+     - 58
+     - 64
+   * - clock tree and repair
+     - 271
+     - 234
+   * - global route and repair
+     - 98
+     - 180
+   * - detailed route
+     - 795
+     - 1,282
+   * - extraction for the ECO stage
+     - 6
+     - 6
+   * - ECO stage (routing again)
+     - 859
+     - 1,266
+   * - final, GDS, three views
+     - about 60
+     - about 60
+
+S8's whole recorded sign-off run gives **SIGNOFF PASS** ``dwe_setup`` (27
+checks passed, 0 failed; ``runs/excerpts/signoff_S8.txt``): +24.5 ps of
+setup at SS and +3.9 ps of hold at FF over 25,156 endpoints, port-register
+skew 22.0 ps at SS against 47.15 ps, clock-pin slew 51.8 ps at TT against
+60 ps (S5's 93.0 ps is gone with the one-pixel netlist and S7's floorplan),
+static IR drop 0.38% (VSS) against 0.5%, no DRC marker beyond the stock
+classes and no routing marker. ``make check-targets`` for the two
+partitions passes (``runs/excerpts/check_targets_L10_S8.txt``: setup at
+51.99% starting utilization, 4.8% SLVT, 66.6% utilization at the end).
+
+The ECO A lane was built again on L10's routed database as run EA3: 69
+cells added, 1 removed, none moved or resized, 142 nets routed again to no
+marker (197, 132, 132, 7, 0), as EA2; its whole recorded sign-off run gives
+**SIGNOFF PASS** ``dwe_lane_eco`` (29 checks; ``runs/excerpts/signoff_EA3.txt``).

@@ -321,3 +321,43 @@ row says so).
      - 0
      - 0 router markers after detailed route (106 min)
      - die 449.3 x 224.6 um; 1,374 hold buffers at global route, 510 port-register delay buffers
+   * - L10
+     - ``dwe_lane``
+     - RTL of ``016c88c``; L9's flow, built again in an empty folder on a new machine (``fe2b6ed``)
+     - final, views, whole sign-off run **SIGNOFF PASS**
+     - +24.4 (tree); -0.2 (global route); +27.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 router markers (3,677, 267, 84, 2, 2, 0); ECO stage 206, 196, 196, 8, 0
+     - L9's figures at every stage; scan shift and four-state reset pass
+   * - S8a
+     - ``dwe_setup``
+     - as S7, hold margin 18 ps in the repair after global route
+     - global route: stopped on GRT-0232 (congestion too high)
+     - -20.0 (before repair)
+     - -359.6 (before repair)
+     - 4,299 endpoints under the 18 ps margin
+     - GRT-0232 after about 2,500 hold buffers
+     - not run
+     - 42,596 cells before hold repair, 45,098 at the stop
+   * - S8
+     - ``dwe_setup``
+     - as S7; ECO stage routes every net again from its guides once any net lost its wires (``fe2b6ed``)
+     - final, views, whole sign-off run **SIGNOFF PASS**
+     - +0.1 (global route); +21.6 (extracted, before the ECO stage); +24.5 (sign-off)
+     - 0
+     - -2.4 extracted before the ECO stage, 24 hold buffers; +3.9 (sign-off)
+     - 0
+     - 0 router markers (6,806, 664, 386, 22, 7, 0); ECO route of all 42,856 nets 6,816, 693, 353, 13, 1, 1, 0
+     - port-register skew 22.0 ps, clock slew 51.8 ps at TT, IR 0.38%
+   * - EA3
+     - ``dwe_lane`` (ECO A)
+     - L10's frozen routed database, ``eco/eco_a.patch``
+     - functional ECO stage to final and views, whole sign-off run **SIGNOFF PASS**
+     - +27.8 (sign-off); 388.2 at the changed pins after placement
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 router markers (197, 132, 132, 7, 0)
+     - 69 cells added, 1 removed, 0 moved, 0 resized; 142 nets routed again

@@ -34,20 +34,20 @@ dwe_lane_eco,timed_endpoints,10620
 dwe_lane_eco,wire_length_um,134881
 dwe_setup,bench_aniso4_pixels_per_kcycle,1000
 dwe_setup,bench_aniso4_probes_per_kcycle,4000
-dwe_setup,bench_cycles,27434
-dwe_setup,bench_hit_pixels_per_kcycle,2000
-dwe_setup,cell_area_um2,10365.8
-dwe_setup,core_area_um2,17738.8
-dwe_setup,die_area_um2,18994.1
+dwe_setup,bench_cycles,35620
+dwe_setup,bench_hit_pixels_per_kcycle,1000
+dwe_setup,cell_area_um2,5769.98
+dwe_setup,core_area_um2,10836.3
+dwe_setup,die_area_um2,11762.9
 dwe_setup,excepted_endpoints,0
 dwe_setup,exceptions,2
-dwe_setup,hold_slack_ns,0.005613
+dwe_setup,hold_slack_ns,0.003934
 dwe_setup,period_ns,0.943
-dwe_setup,power_mw,32.4611
-dwe_setup,setup_slack_ns,0.019154
-dwe_setup,synth_cells,62362
-dwe_setup,timed_endpoints,44534
-dwe_setup,wire_length_um,259304
+dwe_setup,power_mw,28.1683
+dwe_setup,setup_slack_ns,0.024468
+dwe_setup,synth_cells,34561
+dwe_setup,timed_endpoints,25156
+dwe_setup,wire_length_um,145941
 dwe_top,bench_aniso4_pixels_per_kcycle,1000
 dwe_top,bench_aniso4_probes_per_kcycle,4000
 dwe_top,bench_cycles,27434
