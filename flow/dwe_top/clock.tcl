@@ -100,6 +100,12 @@ foreach entry $pins {
   }
 }
 
+# Buffers and their nets get names of different stems: insert_buffer numbers
+# a buffer and its new net alike, and where the two names were equal, the
+# ECO stage's SPEF (which names nodes net:N) was read onto the instance, so
+# that T10's trunk and branch nets lost their wires' delay there (u_lane3/clk
+# 235 ps on the routes against 455 ps estimated at SS) and the stage read
+# -65.8 ps of hold at the lanes' outputs that was not there.
 set net_name [$port_net getName]
 set index 0
 foreach stage $stages {
@@ -110,7 +116,7 @@ foreach stage $stages {
     }
   }
   insert_buffer -net $net_name -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L \
-    -location [list [lindex $stage 0] $spine_y] -buffer_name clk_trunk_$index -net_name clk_trunk_$index
+    -location [list [lindex $stage 0] $spine_y] -buffer_name clk_trunk_$index -net_name clk_trunk_net_$index
   set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
   $net setSigType CLOCK
   set net_name [$net getName]
@@ -140,7 +146,7 @@ while {$added < 12} {
   }
   set tree_net [[sta::sta_to_db_pin [lindex $tree_inputs 0]] getNet]
   insert_buffer -net [$tree_net getName] -load_pins $tree_inputs -buffer_cell BUFx12_ASAP7_75t_L \
-    -location [list 5.0 $spine_y] -buffer_name clk_root_delay_$added -net_name clk_root_delay_$added
+    -location [list 5.0 $spine_y] -buffer_name clk_root_delay_$added -net_name clk_root_delay_net_$added
   [[sta::sta_to_db_pin [lindex $tree_inputs 0]] getNet] setSigType CLOCK
   estimate_parasitics -placement
   set register_latency [register_latency]
@@ -162,7 +168,7 @@ foreach entry $pins {
   while {[get_property $pin arrival_max_rise] < $target - 6.0 && $added < 24} {
     set net [[[$inst findITerm clk] getNet] getName]
     insert_buffer -net $net -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-      -buffer_name clk_branch_${name}_$added -net_name clk_branch_${name}_$added
+      -buffer_name clk_branch_${name}_$added -net_name clk_branch_net_${name}_$added
     [[$inst findITerm clk] getNet] setSigType CLOCK
     estimate_parasitics -placement
     incr added
@@ -208,36 +214,57 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set register_latency [register_latency]
-set early 0
 set late 0
 set added 0
+# Early port registers take their buffers in rounds, one buffer for each
+# register a round and one parasitic estimate of the top after each round
+# (T9 estimated after every one of its 510 buffers, and the stage took
+# 3,839 s against T8's 1,021 with 93).
+set pending {}
 foreach name [dict keys [port_registers]] {
   if {![dict exists $clock_pins $name]} {
     continue
   }
   set pin [dict get $clock_pins $name]
-  set iterm [sta::sta_to_db_pin $pin]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival > $register_latency + 20.0} {
     utl::info FLW 55 [format "port register %s clocked %.1f ps after the mean" $name [expr {$arrival - $register_latency}]]
     incr late
     continue
   }
-  if {$arrival >= $register_latency - 20.0} {
-    continue
+  if {$arrival < $register_latency - 20.0} {
+    dict set pending $name [list $pin $arrival 0]
   }
-  incr early
-  set before $arrival
-  lassign [$iterm getAvgXY] found x y
-  for {set count 0} {$count < 3 && $arrival < $register_latency - 20.0} {incr count} {
+}
+set early [dict size $pending]
+set done {}
+for {set round 0} {$round < 3 && [dict size $pending] > 0} {incr round} {
+  dict for {name entry} $pending {
+    lassign $entry pin before count
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
     insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clk_port_delay_$added -net_name clk_port_delay_$added
+      -buffer_name clk_port_delay_$added -net_name clk_port_delay_net_$added
     [$iterm getNet] setSigType CLOCK
-    estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
     incr added
+    dict set pending $name [list $pin $before [expr {$count + 1}]]
   }
+  estimate_parasitics -placement
+  set next {}
+  dict for {name entry} $pending {
+    lassign $entry pin before count
+    if {[get_property $pin arrival_max_rise] < $register_latency - 20.0 && $round < 2} {
+      dict set next $name $entry
+    } else {
+      dict set done $name $entry
+    }
+  }
+  set pending $next
+}
+dict for {name entry} $done {
+  lassign $entry pin before count
+  set arrival [get_property $pin arrival_max_rise]
   utl::info FLW 56 [format "port register %s clocked %.1f ps before the mean, %.1f ps after %d buffers" \
     $name [expr {$register_latency - $before}] [expr {$register_latency - $arrival}] $count]
 }
