@@ -180,8 +180,12 @@ Power and IR drop
 The supply pins are the top's M9 straps, VDD and VSS, 1.6 um wide at a
 pitch of 12.5 um. The IR analysis assumes the SoC's C4 bumps on a 50 um grid
 per rail over the block, each feeding the M9 straps across its 16 um pad
-and not at a point. The feed points are generated from the top's floorplan
-by ``make power-sources``.
+and not at a point. Each pad's column stands in the middle of a pair of its
+own rail's M9 straps (12.5 um apart), within a quarter pitch of the nominal
+grid: VDD columns at 26.11 um plus multiples of 50 um, VSS columns at 47.91
+um plus multiples of 50 um, rows at 25 um plus multiples of 50 um, so that
+every pad lands on two straps of its rail. The feed points are generated
+from the top's floorplan by ``make power-sources``.
 
 The static IR-drop budget is 3% per rail, with 2.0 mW counted for each SRAM
 macro. Because a partition's cells see the drop of both levels, it is split

@@ -273,6 +273,18 @@ L9's stages from the tree on were kept in the same way when the unused
 leaf-buffer procedure was removed from the shared clock procedures, which
 the lane's tree script reads but never called.
 
+L10's and S8's ECO, final and view stages were kept in the same way when the
+ECO stage gained its clock-leaf and driver-slew steps for the top (T12,
+``runs/top_routing.rst``). Both steps act only on pins over a limit on the
+extracted routes: register clock pins over 60 ps at SS, and pins over their
+slew limit. On both partitions' ECO inputs (``5_2_route.odb`` with
+``5_3_eco_input.spef``) and on their final databases none is over (lane:
+worst clock pin 52.4 ps, setup: 58.0 ps at the ECO input and 55.8 ps final;
+no slew violator), so the stage builds what it built before. The stamps of
+the ECO, final and view stages were written again by ``make`` and their
+outputs touched with ``make -t``; every stamp of both levels then checks
+with ``sha256sum -c``.
+
 Bank gap and the ECO stage (L7, S5)
 -----------------------------------
 

@@ -570,3 +570,99 @@ again at sign-off on setup's final views.
   or resized, 2,063 nets to route again). Its router pass was stopped after
   its first iteration (4,491 violations) to give the cores to setup's ECO
   stage, so T9 has no final database.
+
+The top on the partitions' final views (T10, stopped in its ECO stage)
+----------------------------------------------------------------------
+
+T10 is the top's first build in the flow's own folder on the partitions'
+final views (L10 and S8), at commit ``241d419`` with the tree stage's early
+port registers buffered in rounds (one parasitic estimate of the top a
+round, where T9 made one after each of its 510 buffers).
+
+- Placement: 107 s global, 118 s detailed.
+- Tree: 260 s (T9: 3,839 s on the old machine). Mean register latency
+  582.7 ps at SS; 220 port registers more than 20 ps early got one delay
+  buffer each, and 7 came 25.5 to 38.9 ps late (``u_reorder.frame_end``,
+  ``u_reorder.full``, ``u_reorder.skid_full``, ``u_fill_distribute.lane_valid[0..3]``).
+  Setup +19.9 ps and hold +4.0 ps after repair.
+- Global route (481 s): no overflow (M2 at 19.5%, M4 at 16.1%); -34.1 ps
+  of setup and -17.5 ps of hold before repair, +3.1 and +7.1 ps after it,
+  with 1,764 hold buffers.
+- Detailed route: 1,953 s on 10 threads, seven passes as the top's
+  ``route_end_iter`` sets (9,342, 2,140, 1,668, 72, 6, 5, 4, 4 violations),
+  the last four markers left to the ECO stage.
+- ECO stage: one input port buffered; on the extracted routes +13.5 ps of
+  setup and **-65.8 ps of hold** at FF, all at the east spine registers of
+  LANE3 (``g_spine[3].u_result_east``, ``u_request_east``, ``u_flags_east``)
+  from ``u_lane3``'s outputs. 734 cells were added or resized to +6.0 ps, and
+  the stage was routing all nets again when it was stopped.
+
+The hold figure was not the layout's. The tree's ``insert_buffer`` calls
+gave each buffer and its new net the same name (``clk_trunk_35016`` for
+both), and the SPEF that the ECO stage reads names a net's inner nodes
+``net:N``. The reader took ``clk_trunk_35016:17`` for pin 17 of the
+instance, warned (STA-1652, over 1,000 times, all on the tree's trunk,
+branch and delay nets) and dropped those nodes. On the same routed database
+the clock arrival at SS read::
+
+    pin            placement estimate   extracted SPEF
+    u_lane0/clk    398.2 ps             290.3 ps
+    u_lane3/clk    455.2 ps             235.2 ps
+    u_setup/clk    372.3 ps             323.1 ps
+    g_spine[3].u_result_east.out_valid/CLK   672.1 ps   572.4 ps
+
+so the lanes' launch clock came up to 220 ps early in the ECO stage's view.
+The final stage renames such nets before the netlist is written (since T5),
+so sign-off reads them whole; only the flow's own extracted timing was
+wrong, and T9's -26.8 ps at the same stage is likely to be the same fault in
+part. The tree now names the nets apart (``clk_trunk_net_*``,
+``clk_branch_net_*``, ``clk_root_delay_net_*``, ``clk_port_delay_net_*``),
+and the top is built again from its tree stage as T11.
+
+The top with its tree's nets named apart (T11)
+----------------------------------------------
+
+T11 is T10 built again from its tree stage with the buffers' nets named
+apart (commit ``64f987d``); placement was kept. The tree (219 s), global
+route (411 s; +3.1 and +7.1 ps after repair, 1,764 hold buffers, no
+overflow) and detailed route (1,858 s on 12 threads; 9,342 to 4 violations
+in the seven passes) gave T10's figures. The ECO stage read no STA-1652
+warning: +12.8 ps of setup and -16.3 ps of hold at FF before repair, at 71
+endpoints, 62 of them LANE3's east result and request registers, the
+longest clock branch of the tree. It buffered one input port, added or
+resized 167 cells (+6.0 ps of hold), and routed all nets again to no marker
+(9,597, 1,980, 1,624, 58, 2, 0) in 1,904 s. Its own extraction then read
++10.2 ps of setup and +0.8 ps of hold.
+
+T11's whole recorded sign-off run (``runs/excerpts/signoff_T11.txt``)
+passed slack in both modes at every corner, the bench, equivalence,
+gatesim, routing, LVS and the rest, and failed three items:
+
+- ``electrical``: 9 driver pins over the 320 ps slew limit at SS, worst
+  ``place3613/Y`` 357.2 ps, five ``INVx3`` and four small buffers driving
+  routed wires along the spine. The ECO stage's ``repair_design`` runs on
+  the extracted SPEF, which makes it fall back to wire-load estimates
+  (EST-0027), so it saw none of them.
+- ``clocks``: clock-pin slew 99.4 ps at TT against 60 ps on 9 of 4,068
+  pins: the nine flops of one leaf of the gated branch
+  ``u_config_receive.data_clk``, whose BUFx12 at x = 231.0 um drives flops
+  from x = 130.8 to 231.0 um along the spine (96 to 103 ps at SS), and
+  ``u_frame_control.mesh_error_seen`` (87 ps at SS).
+- ``ir``: VSS drop 2.69% (18.8 mV at ``u_lane0``) against 2.5%; VDD passed.
+  The feed model gave VSS 78 points and VDD 180: with the M9 straps at a
+  pitch of 12.5 um and VSS's nominal bump column 25 um east of VDD's, each
+  VSS pad covered one VSS strap where a VDD pad covered two.
+
+Fixes carried into T12, each at its cause:
+
+- The ECO stage sizes up, one drive step of the same function and flavor a
+  round, every driver over its slew limit on the extracted routes (at most
+  three rounds), and gives register clock pins over 60 ps at SS a leaf
+  buffer of their own half-way between the leaf's driver and their
+  centroid. Both partitions have no such pin, so their ECO stages are kept
+  (``runs/partition_routing.rst``, stages kept by hand).
+- ``make power-sources`` puts each bump pad's column in the middle of the
+  nearest pair of its rail's upright M9 straps that fit under it (within a
+  quarter pitch of the nominal grid): VSS now has 156 feed points and VDD
+  keeps its 180. The pads stay on a 50 um grid per rail; the grid and the
+  straps are as before. ``doc/integration.rst`` states the bump columns.

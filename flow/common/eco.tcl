@@ -81,6 +81,56 @@ if {[catch {repair_design} message]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK LEAVES
+# A leaf of a gated branch can span the spine (T11: the leaf of
+# u_config_receive.data_clk, 100 um from its BUFx12 to its farthest flop, with
+# clock-pin slews of 96 to 103 ps at SS and 99.4 ps at TT against sign-off's
+# 60 ps). Register clock pins over eco_clock_slew_ps at SS on the extracted
+# routes get a leaf buffer of their own, half-way between the leaf's driver and
+# their centroid, so that neither wire is as long as the leaf's was.
+set eco_clock_slew_ps [expr {[info exists eco_clock_slew_ps] ? $eco_clock_slew_ps : 60.0}]
+set over_by_net {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $eco_clock_slew_ps} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend over_by_net [[$iterm getNet] getName] $pin
+    }
+  }
+}
+set leaf_buffers 0
+dict for {net_name loads} $over_by_net {
+  set net [$block findNet $net_name]
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    utl::warn FLW 101 "clock net $net_name has no driving cell; its [llength $loads] slow pins are left"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  set x [expr {round(($driver_x + $sum_x / $count) / 2.0)}]
+  set y [expr {round(($driver_y + $sum_y / $count) / 2.0)}]
+  insert_buffer -net $net_name -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_clock_leaf_$leaf_buffers -net_name eco_clock_leaf_net_$leaf_buffers
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  utl::info FLW 102 [format "clock net %s: %d pins over %.0f ps get a leaf buffer at (%.1f, %.1f) um" \
+    $net_name $count $eco_clock_slew_ps [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr leaf_buffers
+}
+utl::info FLW 103 "$leaf_buffers leaf buffers for clock pins over $eco_clock_slew_ps ps at SS"
+
 # SETUP AND HOLD
 # Hold was repaired on estimated wires with a small margin, which the
 # extracted routes took back at the top (T5: -13.6 ps at FF, 168 endpoints),
@@ -115,6 +165,79 @@ foreach net [$block getNets] {
 utl::info FLW 48 "$changed nets changed their pins in timing repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# DRIVER SLEW
+# repair_design falls back to wire load models once the routes' SPEF is read
+# (EST-0027), so it leaves slews that only the routed wires give (T11: 9
+# drivers at 323 to 357 ps at SS against 320 ps, in sign-off). Each driver
+# over its limit on the extracted routes is sized up, one step of drive of the
+# same function and threshold flavor a round, for at most three rounds.
+proc eco_slew_violators {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc eco_stronger_master {name} {
+  global dont_use_cells
+  if {![regexp {^(.*?)x(p?[0-9]+[a-z]*)_ASAP7_75t_(\w+)$} $name -> base strength flavor]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set current [$db findMaster $name]
+  set pins [lsort [lmap mterm [$current getMTerms] {$mterm getName}]]
+  set best ""
+  set best_width 1e12
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      if {![string match ${base}x*_ASAP7_75t_$flavor $candidate]} {
+        continue
+      }
+      set banned 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $candidate]} { set banned 1 }
+      }
+      if {$banned || [lsort [lmap mterm [$master getMTerms] {$mterm getName}]] ne $pins} { continue }
+      if {[$master getWidth] > [$current getWidth] && [$master getWidth] < $best_width} {
+        set best $candidate
+        set best_width [$master getWidth]
+      }
+    }
+  }
+  return $best
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set violators [eco_slew_violators]
+  if {[llength $violators] == 0} { break }
+  set sized 0
+  foreach pin $violators {
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set stronger [eco_stronger_master [[$inst getMaster] getName]]
+    set master [expr {$stronger eq "" ? "NULL" : [[ord::get_db] findMaster $stronger]}]
+    if {$master eq "NULL"} {
+      utl::warn FLW 104 "$pin is over its slew limit and [[$inst getMaster] getName] has no stronger cell"
+      continue
+    }
+    utl::info FLW 105 "$pin over its slew limit: [[$inst getMaster] getName] sized to $stronger"
+    $inst swapMaster $master
+    incr sized
+    incr upsized
+  }
+  if {$sized == 0} { break }
+}
+utl::info FLW 106 "$upsized drivers sized up for slew; [llength [eco_slew_violators]] pins over their slew limit remain"
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
