@@ -361,3 +361,23 @@ row says so).
      - 0
      - 0 router markers (197, 132, 132, 7, 0)
      - 69 cells added, 1 removed, 0 moved, 0 resized; 142 nets routed again
+   * - T10
+     - ``dwe_top``
+     - RTL of ``016c88c``; L10 and S8 final views; tree's early port registers buffered in rounds (``241d419``)
+     - ECO stage (stopped)
+     - +3.1 (global route); +13.5 (extracted, before the ECO stage)
+     - 0
+     - +7.1 (global route); -65.8 read on a SPEF whose tree nets lost their inner nodes (STA-1652), not the layout's
+     - 0
+     - 4 router markers after the seven passes of ``route_end_iter`` (9,342 to 4)
+     - die 449.3 x 224.6 um; 1,764 hold buffers at global route, 220 port-register delay buffers; tree stage 260 s
+   * - T11
+     - ``dwe_top``
+     - as T10, tree buffers' nets named apart (``64f987d``)
+     - final, whole sign-off run (FAIL on three items)
+     - +3.1 (global route); +12.8 (before the ECO stage); slack passed at sign-off
+     - 0
+     - -16.3 before the ECO stage (71 endpoints), +6.0 after; slack passed at sign-off
+     - 0
+     - ECO route of all nets 9,597, 1,980, 1,624, 58, 2, 0
+     - sign-off: 9 drivers over 320 ps at SS, 9 clock pins over 60 ps at TT, VSS IR 2.69%
