@@ -381,3 +381,13 @@ row says so).
      - 0
      - ECO route of all nets 9,597, 1,980, 1,624, 58, 2, 0
      - sign-off: 9 drivers over 320 ps at SS, 9 clock pins over 60 ps at TT, VSS IR 2.69%
+   * - T12
+     - ``dwe_top``
+     - T11 from the detailed route; ECO stage with driver sizing and clock leaf buffers, bump pads on their strap pairs (``24fb5c8``)
+     - final, whole sign-off run (FAIL; DRC not reached at this record)
+     - +16.0 (flow extraction after the ECO stage); setup passed at sign-off
+     - 0
+     - -11.4 at FF on 5 scan inputs (sign-off), after +6.0 before the ECO stage's full reroute
+     - 0
+     - ECO route of all nets 9,416, 1,967, 1,590, 51, 11, 6, 6, 0
+     - IR VSS 2.11%, VDD 2.19%; 3 signal slews, 6 clock-pin slews at 65.7 ps; gate-level simulation fails

@@ -666,3 +666,43 @@ Fixes carried into T12, each at its cause:
   quarter pitch of the nominal grid): VSS now has 156 feed points and VDD
   keeps its 180. The pads stay on a 50 um grid per rail; the grid and the
   straps are as before. ``doc/integration.rst`` states the bump columns.
+
+The top with slew sizing, a clock leaf buffer and centred bump pads (T12)
+-------------------------------------------------------------------------
+
+T12 is T11's database from the detailed route on, through the ECO stage of
+commit ``24fb5c8``. On the extracted routes the stage read +12.8 ps of setup
+and -16.3 ps of hold, as T11; it gave the nine slow clock pins of the gated
+leaf a BUFx12 at (188.6, 119.1) um and ``mesh_error_seen``'s clock one at
+(193.2, 123.3) um, repaired hold to +6.0 ps, sized up 8 drivers over their
+slew limit (five INVx3 to INVx4, three small buffers one step), added or
+resized 180 cells in all, and routed every net again to no marker (9,416,
+1,967, 1,590, 51, 11, 6, 6, 0). Its own extraction afterwards read +16.0
+ps of setup and **-11.4 ps of hold** (T11: +0.8 ps): the hold repair runs
+before the full reroute, and the new routes of five scan-input nets at the
+east spine registers came out slower to hold than the ones it repaired on.
+
+T12's whole sign-off run (``runs/excerpts/signoff_T12.txt``, the DRC not
+reached before this record) fails on:
+
+- ``slack``: hold -11.4 ps at FF (5 of 9,773 endpoints) and -4.3 ps at TT
+  (3), all scan inputs of east spine registers; setup passed.
+- ``electrical``: 3 pins over 320 ps at SS (``place3613/Y`` 356.8 ps): that
+  buffer was under the limit on the ECO stage's input routes, so it was not
+  sized, and its new route gave the slew back.
+- ``clocks``: clock-pin slew 65.7 ps at TT on 6 pins (T11: 99.4 ps on 9):
+  the leaf buffer half-way along the leaf leaves two wires of about 50 um.
+  The leaf's flops stand along 100 um of the spine; the split belongs in the
+  tree stage, which places them.
+- ``gatesim``: every bench run of the final netlist fails from seed 1
+  ('tile request after the last planned frame'), where T11's passed; the
+  netlist passes equivalence. The cause is not found yet: the two leaf
+  buffers and the hold misses at the five scan inputs are the suspects.
+
+It passes IR with the centred bump pads (VSS 2.11% with 156 feed points,
+VDD 2.19%, against 2.5%; T11 VSS 2.69%), bench, coverage, mutants,
+equivalence, crossings, routing, SDC, constraints, exceptions, corners,
+macros and power. The next run repairs hold once more on the routes that
+the full reroute leaves (a second extraction and repair round inside the
+ECO stage, the new nets routed alone), sizes up drivers at every round, and
+moves the split of long gated leaves into the tree stage.

@@ -10,100 +10,99 @@ times, and `dwe_setup`. Setup evaluates one pixel per cycle
 (`SETUP_PIXELS` = 1), so the block delivers one pixel per cycle on hits and
 at 4:1.
 
-![dwe_top placed](doc/images/dwe_top_placed.png)
+![dwe_top routed](doc/images/dwe_top_routed.png)
 
-The picture is the top at its outline at freeze after global route (run T9,
-a side run on estimate views of setup): the L of 449.28 x 224.64 um with the
-notch at the upper right, setup and LANE0 in the upper row, TOP-W with the
-dispatcher, reorder buffer and miss arbiter at the spine's west end, and
-LANE1 to LANE3 in the lower row, LANE3 at the east edge. T9 then routed it
-in detail with no marker; it has no final database yet. The routed lane (L9) and the pictures of
-earlier runs are in `doc/images/`.
+The picture is the routed top of run T12 from its GDS: the L of 449.28 x
+224.64 um with the notch at the upper right, setup and LANE0 in the upper
+row, TOP-W with the dispatcher, reorder buffer and miss arbiter at the
+spine's west end, and LANE1 to LANE3 in the lower row, LANE3 at the east
+edge. The routed partitions and the placed levels are in `doc/images/`.
 
 ## Status
 
-Not signed off as a whole: `dwe_lane` and the ECO lane give `SIGNOFF PASS`,
-setup is routed but has no sign-off run, and the top has no sign-off run at the outline at
-freeze. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze),
+Not signed off as a whole. `dwe_lane`, `dwe_setup` and the ECO A lane give `SIGNOFF PASS`; the top (run T12) fails its whole sign-off run on gate-level simulation, hold on five scan inputs, three signal slews and six clock-pin slews, and the ECO B top has not been built on it. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze),
 after a review of the first full pass set `SETUP_PIXELS` = 1, removed the
 second footprint bus and put a register stage at each end of every long
-spine bus.
+spine bus. Every level was built this time from the committed files in an
+empty build folder, on a new machine.
 
-- Lane (run L9): routed with no marker, whole `signoff run --record`
-  **SIGNOFF PASS** (27 checks, +27.6 ps setup at SS, +6.3 ps hold at FF).
-  Scan shift, the four-state reset, `make check-targets` for the lane and the
-  ECO A margin pass on its netlist. The lane's stage inputs at this commit
-  are those of L9 (two changes to the ECO stage tried on S7 were taken out
-  again).
-- Setup (run S7): global route met timing (+0.1 ps setup, +9.1 ps hold
-  after repair, against -242.1 ps before repair in S6e) once the floorplan
-  left no register beside the row buffers on two sides, and detailed route
-  ended with no marker. Its ECO stage, which adds 24 hold buffers on the
-  extracted routes, stopped three times on a router error (DRT-1231, no
-  access point at a scan flop's pin) in the router's third iteration, so
-  setup has no final database, views or sign-off run yet
-  (`runs/partition_routing.rst`).
-- Top (run T9, a side run): built on L9's final views and on setup views
-  written from S7's global-route database. Global route met timing with no
-  overflow (+19.6 ps setup, +6.6 ps hold after repair), and detailed route
-  ended with no marker in 106 minutes (T5: 173).
-  Its ECO stage was stopped in its router pass to give the cores to setup's,
-  so the top has no final database or sign-off run at this outline; its
-  recorded sign-off run is still T5 of the first outline (SIGNOFF FAIL).
+- Lane (run L10, L9's flow built again): routed with no marker, whole
+  `signoff run --record` **SIGNOFF PASS** (27 checks, +27.6 ps setup at SS,
+  +6.3 ps hold at FF, the same figures as L9). Scan shift, the four-state
+  reset, `make check-targets` for the lane and the ECO A margin pass on its
+  netlist.
+- Setup (run S8): the ECO stage now routes every net again from its guides
+  once it has changed any (S7's route on kept wires stopped three times on
+  DRT-1231); whole `signoff run --record` **SIGNOFF PASS** (27 checks,
+  +24.5 ps setup, +3.9 ps hold, port-register skew 22.0 ps, clock slew
+  51.8 ps at TT, IR 0.38%). Scan shift, the four-state reset and
+  `make check-targets` pass.
+- Top (runs T10 to T12, on the partitions' final views): global route with
+  no overflow (+3.1 ps setup, +7.1 ps hold after repair) and detailed route
+  to 4 markers in its seven passes, cleared by the ECO stage's full reroute.
+  T10 showed that the tree's buffers and nets shared names, so the ECO
+  stage's SPEF lost the tree nets' inner nodes and read -65.8 ps of hold that
+  was not there; they are named apart now. T11's whole sign-off run passed
+  slack in both modes, bench, equivalence, gate-level simulation, routing
+  and LVS (its DRC was stopped unfinished), and failed on 9 driver slews at SS, 9 clock-pin slews at TT (one
+  gated leaf spanning 100 um of the spine) and VSS IR 2.69%. T12 added
+  driver sizing, a clock leaf buffer and bump pads centred on their straps:
+  it passed IR (VSS 2.11%, VDD 2.19%, against 2.5%; 2.5% and 2.57% summed with
+  the lane's and setup's own drops, against 3%) and cut the slews to 3 and the
+  clock-pin slews to 65.7 ps on 6 pins, but its gate-level simulation fails every
+  bench run and its full reroute took hold back to -11.4 ps on five scan
+  inputs (`runs/top_routing.rst`, `signoff/pending`).
 - Function: the top bench passes every run at one pixel per cycle (1000
   pixels per kcycle on hits and at 4:1, 4000 probes), and coverage is 100%
-  at every level with no exclusion. The bench's `late_fill` run now follows
-  the interface's reset rule for the tile fetcher, and it also sends beats
-  with a stale request tag, which a lane with its tag compare forced true
-  fails.
-- ECO A (round half to even in the lane's normalize stage) on the signed-off
-  lane L9 added 69 cells and moved none, with no router marker, and its whole
-  recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks; run EA2).
-  ECO B (the dispatcher passes over a lane without credit) is specified,
-  patched and passes its benches; its layout on the top's routed database has
-  not been run, because the top has no final database yet.
+  at every level with no exclusion.
+- ECO A (round half to even in the lane's normalize stage) on L10's routed
+  database (run EA3) added 69 cells and moved none, with no router marker;
+  its whole recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks).
+- ECO B (the dispatcher passes over a lane without credit) is specified,
+  patched and passes its benches. A trial of its layout script on T11's
+  routed top added 242 cells, removed 135 and routed 344 nets again, with
+  -21.3 ps of hold at the changed endpoints after placement; it was stopped
+  in its router pass, and the ECO top has no database or sign-off run.
 - Hand-off: `make views` builds both revisions' views, with the SDC written
-  out resolved and read back alone; only the lane's exist so far.
+  out resolved and read back alone; it has not been run at this commit.
   `doc/integration.rst` holds the integration notes.
 
-The lane's figures come from L9, setup's from S7, the top's from T8 and T9,
-and the function figures from the benches at commit `c9b07de`. Every figure
-of this README stands at commit `ab8bd83` or earlier. Sign-off figures
-are in `runs/signoff.csv`; key report lines are in `runs/excerpts/`.
+The lane's figures come from L10, setup's from S8, the ECO lane's from EA3 and the top's from T10 to T12, all built at commits `fe2b6ed` to `24fb5c8`; the function figures come from the sign-off runs' benches at those commits. Sign-off figures are in `runs/signoff.csv`; key report lines are in `runs/excerpts/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit throughput | 990 pixels per kcycle | 1000 | bench `workload` |
-| 4:1 throughput | 990 pixels per kcycle | 1000 | bench `workload` |
-| 4:1 probes | 3960 per kcycle | 4000 | bench `workload` |
+| hit throughput | 990 pixels per kcycle | 1000 | sign-off bench, every level |
+| 4:1 throughput | 990 pixels per kcycle | 1000 | sign-off bench, every level |
+| 4:1 probes | 3960 per kcycle | 4000 | sign-off bench, every level |
 | lane hit latency, input register to accumulator | 12 cycles (budget 9) | 9, asserted in the lane | bench, every run |
 | mutants, lane / setup / top | 26 of 30, 14 of 20 control | 30 and 18, 28 and 18, 30 and 16 | `signoff --only mutants` |
 | RTL lines and branches reached by the bench | 90% each | 100% at every level, no exclusion | `signoff --only coverage` |
-| lane cells (synthesized) | 48,000 x 1.5 | 27,152 (plan 24,000) | L9 sign-off |
-| setup cells (synthesized) | 44,000 x 1.5 | 34,564 (plan 22,000) | synthesis at `016c88c` |
+| lane cells (synthesized) | 48,000 x 1.5 | 27,152 (plan 24,000) | L10 sign-off |
+| setup cells (synthesized) | 44,000 x 1.5 | 34,561 (plan 22,000) | S8 sign-off |
 | top cells (synthesized, own logic) | 18,000 x 1.5 | 13,226 (plan 9,000) | synthesis at `016c88c` |
-| lane setup and hold slack, extracted | 0 | +27.6 ps (SS), +6.3 ps (FF) | L9 sign-off |
-| lane port-register skew (SS) | 47.2 ps | 28.1 ps | L9 sign-off, `make check-targets` |
-| lane static IR drop | 0.5% | 0.31% | L9 sign-off |
-| setup setup and hold slack | 0 | +0.1 ps and +9.1 ps at global route after repair; routed with no marker; extracted not measured (ECO stage open) | S7 |
-| top setup and hold slack | 0 | +19.6 ps (SS), +6.6 ps (FF) at global route; +14.5 and -26.8 ps extracted before the ECO stage, on setup's estimate views | T9 |
-| top static IR drop | 2.5% (3.0% over the levels) | not run at the new outline; T5 VSS 12.08% | T5 sign-off |
-| top port-register skew (SS) | 47.2 ps | not run at the new outline; T5 57.5 ps | T5 sign-off |
-| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers (106 min) | T9 |
-| die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | `doc/plan.rst`, T8 |
-| plain channels between partitions | 10 um | 4.34 um | `make check-targets` on the trial placement |
-| starting utilization | lane 44%, setup 52% | 43.83%, 51.99% | L9, S7 |
-| SLVT share | 25% of cells | lane 12.2% | `make check-targets` on L9 |
-| DRC beyond a stock block's classes | 0 | lane 0 | L9 sign-off |
-| scan shift through every chain | every chain | lane 2 of 2 (2,339 scan flops) | `make scan-shift-dwe_lane` on L9 |
-| four-state reset | no unknown control output | lane 5 of 5 known | `make reset-four-state-dwe_lane` on L9 |
-| ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L9 |
-| ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA2, `scripts/eco_disturbance.tcl` and sign-off's goals |
-| sign-off verdict | `SIGNOFF PASS` | lane PASS, ECO lane PASS; setup not run at the frozen RTL; top FAIL (T5, first outline) | L9, EA2, T5 |
+| lane setup and hold slack, extracted | 0 | +27.6 ps (SS), +6.3 ps (FF) | L10 sign-off |
+| setup setup and hold slack, extracted | 0 | +24.5 ps (SS), +3.9 ps (FF) | S8 sign-off |
+| top setup and hold slack, extracted | 0 | T11: passed in both modes at every corner; T12: setup passed, hold -11.4 ps (FF) on 5 scan inputs | T11, T12 sign-off |
+| top static IR drop | 2.5% (3.0% over the levels) | T11: VSS 2.69%; T12: VSS 2.11%, VDD 2.19% | T11, T12 sign-off |
+| top clock-pin slew at TT | 60 ps | T11 99.4 ps on 9 pins, T12 65.7 ps on 6 pins | T11, T12 sign-off |
+| top signal slew at SS | 320 ps | T11 357.2 ps on 9 pins, T12 356.8 ps on 3 pins | T11, T12 sign-off |
+| top global route and detailed route | 0 overflow, 0 markers | 0 overflow; 0 markers after the ECO stage's reroute | T11, T12 |
+| port-register skew (SS), lane / setup | 47.2 ps | 28.1 ps / 22.0 ps | L10, S8 sign-off |
+| static IR drop, lane / setup | 0.5% | 0.31% / 0.38% | L10, S8 sign-off |
+| clock-pin slew at TT, setup | 60 ps | 51.8 ps | S8 sign-off |
+| die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | `doc/plan.rst` |
+| starting utilization | lane 44%, setup 52% | 43.83%, 51.99% | `make check-targets` on L10, S8 |
+| SLVT share | 25% of cells | lane 12.2%, setup 4.8% | `make check-targets` on L10, S8 |
+| DRC beyond a stock block's classes | 0 | lane 0, setup 0 | L10, S8 sign-off |
+| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2 | `make scan-shift-LEVEL` on L10, S8 |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3 known | `make reset-four-state-LEVEL` on L10, S8 |
+| ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L10 |
+| ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA3, `scripts/eco_disturbance.tcl` |
+| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, ECO lane PASS; top FAIL (T12); ECO top not run | L10, S8, EA3, T12 |
 
-Open items stand in `signoff/pending`: setup's ECO stage and its clock
-slew, and the top's rows, which stand as in T5 until the top is built at the
-new outline on setup's final views.
+Open items stand in `signoff/pending`, each with its figure and cause: the
+top's gate-level simulation, hold, slews and clock slew of T12, flat timing
+of the hierarchy and the top's own targets, which need a passing top.
 
 ## Using it
 
