@@ -706,3 +706,29 @@ macros and power. The next run repairs hold once more on the routes that
 the full reroute leaves (a second extraction and repair round inside the
 ECO stage, the new nets routed alone), sizes up drivers at every round, and
 moves the split of long gated leaves into the tree stage.
+
+.. list-table:: The top's stage times on the new machine (T11, T12), 4 threads (router 12)
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - floorplan
+     - 7
+   * - global placement and scan
+     - 107
+   * - detailed placement and repair
+     - 118
+   * - clock tree and repair
+     - 219
+   * - global route and repair
+     - 411
+   * - detailed route
+     - 1,858
+   * - extraction for the ECO stage
+     - 9
+   * - ECO stage with the full reroute
+     - 1,904 (T11); 2,630 (T12, beside a sign-off run and the ECO B trial)
+   * - final, GDS, picture
+     - 71
+   * - whole sign-off run
+     - about 3,600, most of it DRC (T11's was stopped in its DRC after 50 minutes)
