@@ -94,8 +94,8 @@ The lane's figures come from L10, setup's from S8, the ECO lane's from EA3 and t
 | starting utilization | lane 44%, setup 52% | 43.83%, 51.99% | `make check-targets` on L10, S8 |
 | SLVT share | 25% of cells | lane 12.2%, setup 4.8% | `make check-targets` on L10, S8 |
 | DRC beyond a stock block's classes | 0 | lane 0, setup 0 | L10, S8 sign-off |
-| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2 | `make scan-shift-LEVEL` on L10, S8 |
-| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3 known | `make reset-four-state-LEVEL` on L10, S8 |
+| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | `make scan-shift-LEVEL` on L10, S8, T12 |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L10, S8, T12 |
 | ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L10 |
 | ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA3, `scripts/eco_disturbance.tcl` |
 | sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, ECO lane PASS; top FAIL (T12); ECO top not run | L10, S8, EA3, T12 |
