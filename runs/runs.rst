@@ -384,7 +384,7 @@ row says so).
    * - T12
      - ``dwe_top``
      - T11 from the detailed route; ECO stage with driver sizing and clock leaf buffers, bump pads on their strap pairs (``24fb5c8``)
-     - final, whole sign-off run (FAIL; DRC not reached at this record)
+     - final, whole sign-off run: SIGNOFF FAIL (gatesim, slack, clocks, electrical; 25 passed, DRC among them)
      - +16.0 (flow extraction after the ECO stage); setup passed at sign-off
      - 0
      - -11.4 at FF on 5 scan inputs (sign-off), after +6.0 before the ECO stage's full reroute

@@ -682,8 +682,8 @@ ps of setup and **-11.4 ps of hold** (T11: +0.8 ps): the hold repair runs
 before the full reroute, and the new routes of five scan-input nets at the
 east spine registers came out slower to hold than the ones it repaired on.
 
-T12's whole sign-off run (``runs/excerpts/signoff_T12.txt``, the DRC not
-reached before this record) fails on:
+T12's whole sign-off run (``runs/excerpts/signoff_T12.txt``) ends SIGNOFF
+FAIL with 25 checks passed and four failed:
 
 - ``slack``: hold -11.4 ps at FF (5 of 9,773 endpoints) and -4.3 ps at TT
   (3), all scan inputs of east spine registers; setup passed.
@@ -702,7 +702,10 @@ reached before this record) fails on:
 It passes IR with the centred bump pads (VSS 2.11% with 156 feed points,
 VDD 2.19%, against 2.5%; T11 VSS 2.69%), bench, coverage, mutants,
 equivalence, crossings, routing, SDC, constraints, exceptions, corners,
-macros and power. The next run repairs hold once more on the routes that
+macros, power, LVS (traced to the cells' pins), the levels check (both
+partitions' runs PASS, 149,701 cells over the levels) and DRC (no marker
+beyond the 19 rules that stock blocks break, 114,682 markers in those, on
+207 of the die's 1,035 windows that the deck drew). The next run repairs hold once more on the routes that
 the full reroute leaves (a second extraction and repair round inside the
 ECO stage, the new nets routed alone), sizes up drivers at every round, and
 moves the split of long gated leaves into the tree stage.
@@ -731,4 +734,4 @@ moves the split of long gated leaves into the tree stage.
    * - final, GDS, picture
      - 71
    * - whole sign-off run
-     - about 3,600, most of it DRC (T11's was stopped in its DRC after 50 minutes)
+     - about 1,650 on 14 cores, most of it DRC (T12: DRC 1,619 s); T11's, on 8 cores beside the ECO stage, was stopped in its DRC after 50 minutes

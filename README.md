@@ -51,7 +51,9 @@ empty build folder, on a new machine.
   the lane's and setup's own drops, against 3%) and cut the slews to 3 and the
   clock-pin slews to 65.7 ps on 6 pins, but its gate-level simulation fails every
   bench run and its full reroute took hold back to -11.4 ps on five scan
-  inputs (`runs/top_routing.rst`, `signoff/pending`).
+  inputs. Its DRC (on the 207 windows the deck drew), LVS, equivalence,
+  bench and the levels check pass; scan shift and the four-state reset pass
+  on its netlists (`runs/top_routing.rst`, `signoff/pending`).
 - Function: the top bench passes every run at one pixel per cycle (1000
   pixels per kcycle on hits and at 4:1, 4000 probes), and coverage is 100%
   at every level with no exclusion.
@@ -87,6 +89,7 @@ The lane's figures come from L10, setup's from S8, the ECO lane's from EA3 and t
 | top clock-pin slew at TT | 60 ps | T11 99.4 ps on 9 pins, T12 65.7 ps on 6 pins | T11, T12 sign-off |
 | top signal slew at SS | 320 ps | T11 357.2 ps on 9 pins, T12 356.8 ps on 3 pins | T11, T12 sign-off |
 | top global route and detailed route | 0 overflow, 0 markers | 0 overflow; 0 markers after the ECO stage's reroute | T11, T12 |
+| DRC beyond a stock block's classes, top | 0 | 0 (207 of 1,035 windows drawn) | T12 sign-off |
 | port-register skew (SS), lane / setup | 47.2 ps | 28.1 ps / 22.0 ps | L10, S8 sign-off |
 | static IR drop, lane / setup | 0.5% | 0.31% / 0.38% | L10, S8 sign-off |
 | clock-pin slew at TT, setup | 60 ps | 51.8 ps | S8 sign-off |
