@@ -735,3 +735,27 @@ moves the split of long gated leaves into the tree stage.
      - 71
    * - whole sign-off run
      - about 1,650 on 14 cores, most of it DRC (T12: DRC 1,619 s); T11's, on 8 cores beside the ECO stage, was stopped in its DRC after 50 minutes
+
+T12's gate-level failure: a request in the power-up reset
+----------------------------------------------------------
+
+Every failing gate-level run of T12 fails from seed 1 alone, at the first
+two clock edges (1 and 2 ns): lane 0 and then lane 1 hand a tile request to
+the fetch model while ``rst_n`` is still low from power-up. Verilator's seed
+gives every register a random start state, and the block's reset
+synchronizer takes two edges to see ``rst_n`` fall and its port gate one
+more, so a request register that starts at 1 hands out a request on the
+first edges. The bench's reset model (``tb/dwe_tb_reset.sv``) allows a
+handshake on the first three edges of every reset and counted these two
+(``req 2`` in the run's summary line), but the fetch model checked the
+requests against the case files, where no frame was planned yet. Which
+register starts at 1 under a seed depends on the netlist's order, so T11's
+netlist drew other values from seed 1 and passed.
+
+The fetch model now checks requests only from the first release of
+``rst_n`` on; a request taken in the power-up reset belongs to no frame and
+is dropped at the release, as before. Requests in the first edges of a
+later core reset are still checked. With that change, T12's final netlist
+passes every gate-level run (``signoff run --only gatesim,bench`` on T12,
+``runs/excerpts/gatesim_T12_power_up.txt``: 22 of 22 runs, the 23rd item
+asking that the pending row be removed, which this commit does).

@@ -82,6 +82,10 @@ module dwe_tb_fetch (
   bit  beat_duplicate = 0;
   bit  beat_stale = 0;
   bit  rst_seen_low = 0;
+  // Set at the first edge after rst_n is first released. Before it, requests come from the
+  // random start state: the block's reset synchronizer and port gate let a handshake complete
+  // on the first three edges of a reset (dwe_tb_reset), and the power-up reset is the first.
+  bit  released_once = 0;
   bit  request_waiting = 0;
   bit [47:0] request_waiting_data;
 
@@ -332,6 +336,7 @@ module dwe_tb_fetch (
     if (!rst_n) rst_seen_low = 1;
     if (rst_n && rst_seen_low) begin
       rst_seen_low = 0;
+      released_once = 1;
       epoch++;
       restart_lanes();
       if (!keep_after_reset) begin
@@ -384,7 +389,8 @@ module dwe_tb_fetch (
           $display("BENCH FAIL reserved request bits 0x%06x at %0t", req_data[47:27], $time);
           errors++;
         end
-        if (check_requests) check_request(req_data);
+        // A request taken in the power-up reset belongs to no frame; it is dropped at the release.
+        if (check_requests && released_once) check_request(req_data);
         tile_busy[tile] = 1;
         tile_request[tile] = req_data;
         tile_sent[tile] = '0;
