@@ -91,6 +91,18 @@ $(FLOW_BUILD)/%/5_3_eco_input.spef: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_route.odb $(FLOW_BUILD)/%/5_3_eco_input.spef
 	$(call run_openroad,flow/common/eco.tcl,$*,DESIGN=$* ROUTE_THREADS=$(ROUTE_THREADS))
 
+# The top runs the stage in two rounds (flow/common/eco.tcl, ROUNDS): the
+# first routes every net again once it has changed any, which moves the clock
+# wires and takes back hold (T12); the second repairs on the first's
+# extracted routes and keeps every wire that it does not change.
+$(FLOW_BUILD)/dwe_top/5_3_eco_1.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_2_route.odb \
+    $(FLOW_BUILD)/dwe_top/5_3_eco_input.spef
+	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_OUTPUT=5_3_eco_1)
+
+$(FLOW_BUILD)/dwe_top/5_3_eco.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb
+	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUND=2 \
+	  ECO_INPUT=5_3_eco_1 ECO_INPUT_SPEF=5_3_eco_1_output ECO_OUTPUT=5_3_eco)
+
 $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef &: $(FLOW_BUILD)/%/6_final.sha256 \
     $(FLOW_BUILD)/%/5_3_eco.odb
 	$(call run_openroad,flow/common/final.tcl,$*,DESIGN=$*)
@@ -170,7 +182,7 @@ check-floorplan: dwe_lane.check
 .DELETE_ON_ERROR:
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/2_floorplan.odb \
   $(FLOW_BUILD)/$(level)/3_1_global.odb $(FLOW_BUILD)/$(level)/3_place.odb \
-  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco_input.spef $(FLOW_BUILD)/$(level)/5_3_eco.odb \
+  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco_input.spef $(FLOW_BUILD)/$(level)/5_3_eco.odb $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb \
   $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds klayout.lyt,$(FLOW_BUILD)/$(level)/$(name)))
 
 .PHONY: FORCE

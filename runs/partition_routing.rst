@@ -285,6 +285,13 @@ the ECO, final and view stages were written again by ``make`` and their
 outputs touched with ``make -t``; every stamp of both levels then checks
 with ``sha256sum -c``.
 
+They were kept once more when the ECO script gained rounds (file names from
+the environment, whose defaults are round 1's names, and no full reroute in
+a second round, which only the top runs) and when its driver-slew step came
+to size a load pin's driver rather than the load's own cell. Neither
+partition has a pin over its slew limit, so neither change alters what the
+stage builds.
+
 Bank gap and the ECO stage (L7, S5)
 -----------------------------------
 

@@ -759,3 +759,21 @@ later core reset are still checked. With that change, T12's final netlist
 passes every gate-level run (``signoff run --only gatesim,bench`` on T12,
 ``runs/excerpts/gatesim_T12_power_up.txt``: 22 of 22 runs, the 23rd item
 asking that the pending row be removed, which this commit does).
+
+A second ECO round on the top (T13)
+-----------------------------------
+
+The top's ECO stage now runs in two rounds (``flow/flow.mk``,
+``flow/common/eco.tcl``). Round 1 is the stage as in T12 and writes
+``5_3_eco_1.odb`` with the extraction of its routes; round 2 reads both,
+runs the same steps again (port buffers, slew and capacitance, clock
+leaves, setup and hold, driver slew) and routes again only the nets that it
+changes, keeping every other wire, the clock wires among them. The
+driver-slew step now sizes the driver of a load pin over its limit, not the
+load's own cell.
+
+T13's round 1 is T12's ECO stage output, kept by hand as ``5_3_eco_1``
+(database, extraction, marker report, log): with round 1's default names the
+script does what T12's did, and the driver-slew change acts only on load
+pins, where T12's eight sized pins were all outputs. Round 2 and every later
+stage ran under ``make``.

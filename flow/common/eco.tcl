@@ -7,7 +7,21 @@ if {[file exists $flow_dir/$design/eco_options.tcl]} {
 }
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db $results/5_2_route.odb
+# ROUNDS
+# A level may run this stage twice (flow.mk). The second round reads the
+# first's routed database and the extraction of its routes, repairs what the
+# first round's route took back (T12: hold +6.0 ps before the top's full
+# reroute and -11.4 ps after it, a driver that the new routes put over its
+# slew limit, clock pins still over it), and routes again only the nets that
+# it changes. Round 1 reads the detailed route stage's database.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set eco_input_spef [expr {[info exists ::env(ECO_INPUT_SPEF)] ? $::env(ECO_INPUT_SPEF) : "5_3_eco_input"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+set eco_drc_input [expr {$eco_round == 1 ? "5_route_drc" : "${eco_input}_drc"}]
+utl::info FLW 107 "ECO round $eco_round: $eco_input.odb with $eco_input_spef.spef to $eco_output.odb"
+
+read_db $results/$eco_input.odb
 read_repair_libs
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC_DIR)/$design.func.sdc
@@ -67,7 +81,7 @@ set movable {}
 # corner's hold read about 6 ps away from sign-off's.
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $results/5_3_eco_input.spef
+  read_spef -corner $corner $results/$eco_input_spef.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -184,6 +198,25 @@ proc eco_slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+# A load pin over its limit is mended at its net's driver, not by sizing the
+# load's own cell (T12: a flop's D pin at 321.5 ps behind place3613).
+proc eco_slew_driver {pin} {
+  set block [ord::get_db_block]
+  set inst_name [file dirname $pin]
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} { return NULL }
+  set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} { return $inst }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
+}
 proc eco_stronger_master {name} {
   global dont_use_cells
   if {![regexp {^(.*?)x(p?[0-9]+[a-z]*)_ASAP7_75t_(\w+)$} $name -> base strength flavor]} {
@@ -218,12 +251,11 @@ for {set round 0} {$round < 3} {incr round} {
   set violators [eco_slew_violators]
   if {[llength $violators] == 0} { break }
   set sized 0
+  set done {}
   foreach pin $violators {
-    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin]]
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set inst [eco_slew_driver $pin]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $done [$inst getName]]} { continue }
+    dict set done [$inst getName] 1
     set stronger [eco_stronger_master [[$inst getMaster] getName]]
     set master [expr {$stronger eq "" ? "NULL" : [[ord::get_db] findMaster $stronger]}]
     if {$master eq "NULL"} {
@@ -286,8 +318,8 @@ foreach name [lsort -unique $touched] {
 
 # The router left spacing markers at single SRAM pins; those nets are routed
 # again. The report writes names as the database holds them, escapes and all.
-if {[file exists $results/reports/5_route_drc.rpt]} {
-  set channel [open $results/reports/5_route_drc.rpt]
+if {[file exists $results/reports/$eco_drc_input.rpt]} {
+  set channel [open $results/reports/$eco_drc_input.rpt]
   foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
     if {[string match net:* $name]} { continue }
     set net [$block findNet $name]
@@ -308,14 +340,14 @@ global_route -end_incremental
 # that the ECO did not touch (L5: DRT-1231 on u_tags.g_slot[2].stored_tag[0]
 # SE, in its third pass). That net loses its wires too, and the route runs
 # again from the start, at most three times.
-proc eco_detailed_route {results} {
+proc eco_detailed_route {results drc_name} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # An error's Tcl message is only its code, so the router's output is
     # kept to find the pin.
     set output {}
     # tee takes the command as a list and substitutes nothing in it.
-    set command [list detailed_route -output_drc $results/reports/5_3_eco_drc.rpt \
+    set command [list detailed_route -output_drc $results/reports/${drc_name}_drc.rpt \
                    -droute_end_iter 32 -verbose 1]
     if {![catch {tee -variable output $command} message]} {
       return
@@ -358,7 +390,9 @@ utl::info FLW 43 "$rerouted nets lost their wires here, $unrouted signal nets ha
 # kept, the stage routes as the detailed route stage does, from the guides
 # that global route left in the database and the incremental pass above
 # renewed for the changed nets.
-if {[info exists eco_route_all] && $eco_route_all && $unrouted > 0} {
+# A second round keeps every wire that it does not change: the full reroute
+# moves the clock wires and takes back the hold that the round repaired.
+if {[info exists eco_route_all] && $eco_route_all && $eco_round == 1 && $unrouted > 0} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -369,18 +403,18 @@ if {[info exists eco_route_all] && $eco_route_all && $unrouted > 0} {
   utl::info FLW 52 "every net routed again from its guides: $cleared more nets lost their wires"
 }
 if {$unrouted > 0} {
-  eco_detailed_route $results
+  eco_detailed_route $results $eco_output
 }
-write_db $results/5_3_eco.odb
+write_db $results/$eco_output.odb
 
 # REPORT
 # Extraction drops the router's patches, so it comes after the database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/5_3_eco_output.spef
+write_spef $results/${eco_output}_output.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $results/5_3_eco_output.spef
+  read_spef -corner $corner $results/${eco_output}_output.spef
 }
 report_worst_slack -max
 report_worst_slack -min
-write_clock_reports $results/reports/5_3_eco.rpt
+write_clock_reports $results/reports/$eco_output.rpt
