@@ -91,6 +91,9 @@ $(FLOW_BUILD)/%/5_3_eco_input.spef: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_route.odb $(FLOW_BUILD)/%/5_3_eco_input.spef
 	$(call run_openroad,flow/common/eco.tcl,$*,DESIGN=$* ROUTE_THREADS=$(ROUTE_THREADS))
 
+# (The functional ECO's make, FLOW_FUNCTIONAL_ECO = 1, has rules of its own
+# for these databases: flow/eco/eco_flow.mk.)
+ifneq ($(FLOW_FUNCTIONAL_ECO),1)
 # The top runs the stage in two rounds (flow/common/eco.tcl, ROUNDS): the
 # first routes every net again once it has changed any, which moves the clock
 # wires and takes back hold (T12); the second repairs on the first's
@@ -102,6 +105,7 @@ $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW
 $(FLOW_BUILD)/dwe_top/5_3_eco.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb
 	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUND=2 \
 	  ECO_INPUT=5_3_eco_1 ECO_INPUT_SPEF=5_3_eco_1_output ECO_OUTPUT=5_3_eco)
+endif
 
 $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef &: $(FLOW_BUILD)/%/6_final.sha256 \
     $(FLOW_BUILD)/%/5_3_eco.odb

@@ -102,10 +102,13 @@ set_case_analysis 0 [get_ports scan_en]
 # 60 ps). Register clock pins over eco_clock_slew_ps at SS on the extracted
 # routes get a leaf buffer of their own, half-way between the leaf's driver and
 # their centroid, so that neither wire is as long as the leaf's was.
+# A round on a functional ECO keeps the frozen clock tree (its [frozen]
+# table), so it adds no leaf buffer (ECO_KEEP_CLOCK_TREE).
 set eco_clock_slew_ps [expr {[info exists eco_clock_slew_ps] ? $eco_clock_slew_ps : 60.0}]
+set keep_clock_tree [expr {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE)}]
 set over_by_net {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > $eco_clock_slew_ps} {
+  if {!$keep_clock_tree && [get_property $pin slew_max_rise] > $eco_clock_slew_ps} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       dict lappend over_by_net [[$iterm getNet] getName] $pin

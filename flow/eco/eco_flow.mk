@@ -11,6 +11,16 @@ ECO_LIMIT  ?= 300
 ECO_SYNTH_FILES_dwe_lane := $(patsubst $(RTL_DIR)/%,$(ECO_RTL)/%,$(SYNTH_FILES_dwe_lane))
 ECO_SYNTH_FILES_dwe_top  := $(patsubst $(RTL_DIR)/%,$(ECO_RTL)/%,$(SYNTH_FILES_dwe_top))
 
+# The functional ECO writes 5_3_eco.odb. The lane's is its ECO stage; the
+# top's is renamed 5_3_eco_f and gets a round of the base ECO stage
+# (flow/common/eco.tcl, round 2) below, which repairs the hold that the new
+# cones miss on their routes (T11 trial: -21.3 ps at the changed endpoints
+# after placement) and routes only the nets it changes.
+ECO_FUNCTIONAL_dwe_lane := 5_3_eco
+ECO_FUNCTIONAL_dwe_top  := 5_3_eco_f
+ECO_AFTER_FUNCTIONAL_dwe_top = cd $(@D) && mv 5_3_eco.odb 5_3_eco_f.odb && mv 5_3_eco_output.spef 5_3_eco_f_output.spef \
+  && mv reports/5_3_eco_drc.rpt reports/5_3_eco_f_drc.rpt && mv reports/5_3_eco.rpt reports/5_3_eco_f.rpt
+
 # eco_level(level)
 define eco_level
 $(ECO_BUILD)/$(1)/rtl.sha256: $(ECO_RTL)/.patched FORCE
@@ -27,13 +37,14 @@ $(ECO_BUILD)/$(1)/1_synth.v: $(ECO_BUILD)/$(1)/rtl.sha256 $$(SYNTH_LIBERTY) $$(S
 	taskset -c $$(SYNTH_CPUS) yosys -q -l $$(@D)/synth.log -c flow/synth/synth.tcl
 	mv $$@.tmp $$@
 
-$(ECO_BUILD)/$(1)/5_3_eco.odb: $(ECO_FROZEN)/$(1)/6_final.odb $(ECO_FROZEN)/$(1)/1_synth.v \
+$(ECO_BUILD)/$(1)/$(ECO_FUNCTIONAL_$(1)).odb: $(ECO_FROZEN)/$(1)/6_final.odb $(ECO_FROZEN)/$(1)/1_synth.v \
     $(ECO_BUILD)/$(1)/1_synth.v flow/eco/functional_eco.tcl $$(ECO_VIEWS_$(1))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	BUILD_DIR=$(ECO_BUILD) FROZEN_DIR=$(ECO_FROZEN) SDC_DIR=$$(FLOW_SDC) DESIGN=$(1) \
-	/usr/bin/time -f "5_3_eco.odb %e s" -o $$(@D)/reports/5_3_eco.odb.time \
-	$$(OPENROAD) -exit -no_splash -threads $$(FLOW_THREADS) -log $$(@D)/logs/5_3_eco.odb.log \
+	/usr/bin/time -f "$(ECO_FUNCTIONAL_$(1)).odb %e s" -o $$(@D)/reports/$(ECO_FUNCTIONAL_$(1)).odb.time \
+	$$(OPENROAD) -exit -no_splash -threads $$(FLOW_THREADS) -log $$(@D)/logs/$(ECO_FUNCTIONAL_$(1)).odb.log \
 	  flow/eco/functional_eco.tcl
+	$$(ECO_AFTER_FUNCTIONAL_$(1))
 
 $(ECO_BUILD)/$(1)/reports/eco_disturbance.txt: $(ECO_FROZEN)/$(1)/6_final.odb $(ECO_BUILD)/$(1)/6_final.odb \
     scripts/eco_disturbance.tcl
@@ -64,6 +75,14 @@ $(ECO_BUILD)/dwe_setup/.linked: $(addprefix $(ECO_FROZEN)/dwe_setup/,$(ECO_SETUP
 	touch $@
 
 $(foreach level,dwe_lane dwe_top,$(eval $(call eco_level,$(level))))
+
+# The top's round keeps the frozen clock tree ([frozen] keep), so it adds no
+# clock leaf buffer.
+$(ECO_BUILD)/dwe_top/5_3_eco.odb: $(ECO_BUILD)/dwe_top/5_3_eco_f.odb flow/common/eco.tcl flow/dwe_top/eco_options.tcl
+	BUILD_DIR=$(ECO_BUILD) SDC_DIR=$(FLOW_SDC) SCAN_DIR=$(FLOW_SCAN) DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) \
+	ECO_ROUND=2 ECO_INPUT=5_3_eco_f ECO_INPUT_SPEF=5_3_eco_f_output ECO_OUTPUT=5_3_eco ECO_KEEP_CLOCK_TREE=1 \
+	/usr/bin/time -f "5_3_eco.odb %e s" -o $(@D)/reports/5_3_eco.odb.time \
+	$(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) -log $(@D)/logs/5_3_eco.odb.log flow/common/eco.tcl
 $(ECO_BUILD)/dwe_top/rtl.sha256: build/dwe_top/dwe_lane.stub.v build/dwe_top/dwe_setup.stub.v
 
 # ECO LEVELS
@@ -72,7 +91,7 @@ $(ECO_BUILD)/dwe_top/rtl.sha256: build/dwe_top/dwe_lane.stub.v build/dwe_top/dwe
 # patterns would take ECO_BUILD/LEVEL for a level of the base. The top takes
 # the ECO lane and setup's base views and GDS, named by file so that nothing
 # of setup is rebuilt under ECO_BUILD.
-ECO_FLOW := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(ECO_BUILD)
+ECO_FLOW := --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(ECO_BUILD) FLOW_FUNCTIONAL_ECO=1
 
 .PHONY: dwe_lane.eco dwe_top.eco eco-layout eco-disturbance-test dwe_lane.eco-cones dwe_top.eco-cones
 
