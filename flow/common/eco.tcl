@@ -80,9 +80,28 @@ set movable {}
 # Each corner reads the SPEF by name: read once for two corners, the fast
 # corner's hold read about 6 ps away from sign-off's.
 estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $results/$eco_input_spef.spef
+# The SDC counts port budgets from a register whose clock arrival is nearest
+# the mean (at_mean_arrival), chosen on the parasitics loaded when it is read.
+# Read before the SPEF, as above, it chose a register by placement estimates,
+# and the top's flow then read setup 18 to 28 ps away from sign-off's, which
+# reads the SPEF first (T12's round 1 output: flow +16.0 and -12.4 ps,
+# sign-off +6.1 ps; with the SDC read again after the SPEF, +5.4 ps, and hold
+# -11.38 ps as sign-off's). A level that sets eco_sdc_after_spef reads the SDC
+# again once the SPEF is in, and the SPEF once more for the SDC's loads.
+proc eco_read_parasitics {spef} {
+  global eco_sdc_after_spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  if {[info exists eco_sdc_after_spef] && $eco_sdc_after_spef} {
+    read_checked_sdc $::env(SDC_DIR)/$::design.func.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  }
 }
+eco_read_parasitics $results/$eco_input_spef.spef
 report_worst_slack -max
 report_worst_slack -min
 set masters {}
@@ -162,7 +181,8 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pin_names $net]
   }
 }
-if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 100} message]} {
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -repair_tns 100} message]} {
   utl::warn FLW 46 "repair_timing -setup: $message"
 }
 unset_case_analysis [get_ports scan_en]
@@ -415,9 +435,7 @@ write_db $results/$eco_output.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/${eco_output}_output.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $results/${eco_output}_output.spef
-}
+eco_read_parasitics $results/${eco_output}_output.spef
 report_worst_slack -max
 report_worst_slack -min
 write_clock_reports $results/reports/$eco_output.rpt

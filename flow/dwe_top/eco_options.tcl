@@ -7,3 +7,14 @@
 # (T9: 106 minutes with no marker). The functional ECO of the top (ECO B)
 # runs its own script and keeps every wire it does not touch.
 set eco_route_all 1
+
+# The top's port budgets count from the register nearest the mean clock
+# arrival, which the SDC chooses on the parasitics loaded when it is read;
+# the stage reads the SDC again after the routes' SPEF, as sign-off does
+# (flow/common/eco.tcl, T12 and T13 in runs/top_routing.rst).
+set eco_sdc_after_spef 1
+
+# Each ECO route moves slack by some picoseconds on nets that it did not
+# touch (T12: hold +6.0 ps before the full reroute and -11.4 ps after it), so
+# setup is repaired to 5 ps, as hold is to 6 ps.
+set eco_setup_margin 5
