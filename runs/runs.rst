@@ -391,3 +391,13 @@ row says so).
      - 0
      - ECO route of all nets 9,416, 1,967, 1,590, 51, 11, 6, 6, 0
      - IR VSS 2.11%, VDD 2.19%; 3 signal slews, 6 clock-pin slews at 65.7 ps; gate-level simulation fails
+   * - T13a
+     - ``dwe_top``
+     - T12's ECO stage kept as round 1; a second ECO round (``2b9264d``)
+     - ECO round 2 (its database lost)
+     - +0.2 after repair, -10.1 after its route (flow, SDC read before the SPEF: not sign-off's view)
+     - 0
+     - -11.4 before, +5.5 after its route
+     - 0
+     - round 2's route of 44 nets on the kept wires: 881, 751, 750, 13, 3, 3, 0 (32 minutes)
+     - the session stopped after writing its database, on its script edited while it ran, and make deleted the database; the run showed that the flow read the port budgets on another register than sign-off

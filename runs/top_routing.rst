@@ -777,3 +777,33 @@ T13's round 1 is T12's ECO stage output, kept by hand as ``5_3_eco_1``
 script does what T12's did, and the driver-slew change acts only on load
 pins, where T12's eight sized pins were all outputs. Round 2 and every later
 stage ran under ``make``.
+
+T13a: the second round, and the flow's view of the port budgets
+---------------------------------------------------------------
+
+T13a ran round 2 on T12's ECO stage output, kept as round 1. It buffered
+the eight clock pins still over 60 ps at SS once more (at (163.6, 122.6) um),
+added 13 hold buffers, sized ``place3613`` up twice and ``place3649`` once,
+and routed the 44 changed nets on the kept wires to no marker in seven passes
+(32 minutes: every pass visits the whole die). Its own extraction then read
+hold +5.5 ps and setup -10.1 ps on two pixel-data registers behind
+``pix_ready``. The session then stopped on a Tcl error at its last line:
+``flow/common/eco.tcl`` had been edited while the session was running, and
+the interpreter read on at the old offset. ``make`` deleted the written
+database (``.DELETE_ON_ERROR``), so round 2 was run again in T13; its log,
+report and extraction are kept outside the repository.
+
+The setup miss was the flow's view, not the layout's. The SDC counts the
+port budgets from the register whose clock arrival is nearest the mean
+(``at_mean_arrival``), chosen on the parasitics loaded when the SDC is read.
+The ECO stage read the SDC before the routes' SPEF, so the register was
+chosen on placement estimates, and every port budget moved with it:
+on T12's round-1 output the flow read setup +16.0 ps at the end of its
+session and -12.4 ps at the start of the next, where sign-off read +6.1 ps.
+Read again after the SPEF (then the SPEF once more, for the SDC's loads),
+the flow reads +5.4 ps of setup and -11.38 ps of hold on that database,
+within 0.7 ps and 0.01 ps of sign-off. The top's ECO options now read the
+SDC so, and repair setup to 5 ps as hold to 6 ps, since each ECO route
+moves slack by some picoseconds on nets it did not touch. The partitions
+keep the old order (the option is the top's); their sign-off runs pass.
+T13 runs both rounds again from the detailed route.
