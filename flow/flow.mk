@@ -94,7 +94,7 @@ $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_3_eco.sha256 $(FLOW_BUILD)/%/5_2_
 # (The functional ECO's make, FLOW_FUNCTIONAL_ECO = 1, has rules of its own
 # for these databases: flow/eco/eco_flow.mk.)
 ifneq ($(FLOW_FUNCTIONAL_ECO),1)
-# The top runs the stage in two rounds (flow/common/eco.tcl, ROUNDS): the
+# The top runs the stage in rounds (flow/common/eco.tcl, ROUNDS): the
 # first routes every net again once it has changed any, which moves the clock
 # wires and takes back hold (T12); the second repairs on the first's
 # extracted routes and keeps every wire that it does not change.
@@ -102,9 +102,15 @@ $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW
     $(FLOW_BUILD)/dwe_top/5_3_eco_input.spef
 	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_OUTPUT=5_3_eco_1)
 
-$(FLOW_BUILD)/dwe_top/5_3_eco.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb
+$(FLOW_BUILD)/dwe_top/5_3_eco_2.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb
 	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUND=2 \
-	  ECO_INPUT=5_3_eco_1 ECO_INPUT_SPEF=5_3_eco_1_output ECO_OUTPUT=5_3_eco)
+	  ECO_INPUT=5_3_eco_1 ECO_INPUT_SPEF=5_3_eco_1_output ECO_OUTPUT=5_3_eco_2)
+
+# A third round sizes drivers to 300 ps, under the 320 ps limit, since the
+# second round's route put one spine wire's slew 6.9 ps over it (T13).
+$(FLOW_BUILD)/dwe_top/5_3_eco.odb: $(FLOW_BUILD)/dwe_top/5_3_eco.sha256 $(FLOW_BUILD)/dwe_top/5_3_eco_2.odb
+	$(call run_openroad,flow/common/eco.tcl,dwe_top,DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUND=3 \
+	  ECO_INPUT=5_3_eco_2 ECO_INPUT_SPEF=5_3_eco_2_output ECO_OUTPUT=5_3_eco ECO_MAX_SLEW_PS=300)
 endif
 
 $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.def $(FLOW_BUILD)/%/6_final.v $(FLOW_BUILD)/%/6_final.spef &: $(FLOW_BUILD)/%/6_final.sha256 \
@@ -186,7 +192,7 @@ check-floorplan: dwe_lane.check
 .DELETE_ON_ERROR:
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/2_floorplan.odb \
   $(FLOW_BUILD)/$(level)/3_1_global.odb $(FLOW_BUILD)/$(level)/3_place.odb \
-  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco_input.spef $(FLOW_BUILD)/$(level)/5_3_eco.odb $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb \
+  $(FLOW_BUILD)/$(level)/4_clock.odb $(FLOW_BUILD)/$(level)/5_1_global.odb $(FLOW_BUILD)/$(level)/5_2_route.odb $(FLOW_BUILD)/$(level)/5_3_eco_input.spef $(FLOW_BUILD)/$(level)/5_3_eco.odb $(FLOW_BUILD)/dwe_top/5_3_eco_1.odb $(FLOW_BUILD)/dwe_top/5_3_eco_2.odb \
   $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds klayout.lyt,$(FLOW_BUILD)/$(level)/$(name)))
 
 .PHONY: FORCE

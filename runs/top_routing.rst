@@ -807,3 +807,25 @@ SDC so, and repair setup to 5 ps as hold to 6 ps, since each ECO route
 moves slack by some picoseconds on nets it did not touch. The partitions
 keep the old order (the option is the top's); their sign-off runs pass.
 T13 runs both rounds again from the detailed route.
+
+T13: two rounds, then a third for one slew
+------------------------------------------
+
+T13 ran both rounds from T12's detailed route (``1999445``, 14 router
+threads). Round 1 read setup +2.9 ps and hold -16.3 ps on the extracted
+routes, buffered one input port and the slow clock pins as T12 did, repaired
+to +16.3 ps and +6.0 ps, sized eight drivers, and routed every net again to
+no marker (7,627, 1,788, ..., 64, 8, 4, 4, 0); its own extraction read
++11.8 ps and -11.3 ps. Round 2 gave the eight clock pins still over 60 ps a
+second leaf buffer, added 24 hold buffers, sized ``place3613`` twice, and
+routed its 62 changed nets on the kept wires to no marker; its extraction
+read setup **+11.7 ps** and hold **+5.8 ps**, and one pin over its slew
+limit: the D pin of ``g_spine[3].u_footprint_east.out_data[80]`` at 326.9 ps,
+176 um from its BUFx3 (``place3549``), a net that round 2 did not size.
+
+A third round (``ECO_MAX_SLEW_PS`` = 300) sizes drivers to 300 ps, under the
+320 ps limit, so that its own route leaves them under the limit. Round 2's
+outputs were renamed from ``5_3_eco`` to ``5_3_eco_2`` when the third round
+took that name, and the stamps were written again: the change to the ECO
+script acts only when the variable is set, which only the third round's rule
+does (the partitions' stages kept as before).

@@ -269,6 +269,14 @@ proc eco_stronger_master {name} {
   }
   return $best
 }
+# A round may size to a slew under the Liberty's limit (ECO_MAX_SLEW_PS), so
+# that its own route, which moves slews by some picoseconds, leaves them
+# under the limit (T13's round 2: a BUFx3 driving 176 um of the east spine
+# came out of the route at 326.9 ps against 320 ps). The design-wide limit is
+# lifted again afterwards, so that the Liberty's limit holds for the reports.
+if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+}
 set upsized 0
 for {set round 0} {$round < 3} {incr round} {
   set violators [eco_slew_violators]
@@ -293,6 +301,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {$sized == 0} { break }
 }
 utl::info FLW 106 "$upsized drivers sized up for slew; [llength [eco_slew_violators]] pins over their slew limit remain"
+if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set_max_transition 1e6 [current_design]
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
