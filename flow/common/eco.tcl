@@ -269,12 +269,25 @@ proc eco_stronger_master {name} {
   }
   return $best
 }
-# A round may size to a slew under the Liberty's limit (ECO_MAX_SLEW_PS), so
-# that its own route, which moves slews by some picoseconds, leaves them
-# under the limit (T13's round 2: a BUFx3 driving 176 um of the east spine
-# came out of the route at 326.9 ps against 320 ps). The design-wide limit is
-# lifted again afterwards, so that the Liberty's limit holds for the reports.
+# A round may size the drivers of the nets over the Liberty's limit on to a
+# lower slew (ECO_MAX_SLEW_PS), so that its own route, which moves slews by
+# some picoseconds, leaves them under the limit (T13's round 2: a BUFx3
+# driving 176 um of the east spine came out of the route at 326.9 ps against
+# 320 ps). Only those drivers are sized: with the lower limit for all, T13's
+# third round sized 672 drivers whose nets stood between 300 and 320 ps, and
+# was stopped. The design-wide limit is lifted again afterwards, so that the
+# Liberty's limit holds for the reports.
+set slew_restrict 0
+set slew_targets {}
 if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set slew_restrict 1
+  foreach pin [eco_slew_violators] {
+    set inst [eco_slew_driver $pin]
+    if {$inst ne "NULL"} {
+      dict set slew_targets [$inst getName] 1
+    }
+  }
+  utl::info FLW 108 "[dict size $slew_targets] drivers over their slew limit are sized to $::env(ECO_MAX_SLEW_PS) ps"
   set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
 }
 set upsized 0
@@ -286,6 +299,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin $violators {
     set inst [eco_slew_driver $pin]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $done [$inst getName]]} { continue }
+    if {$slew_restrict && ![dict exists $slew_targets [$inst getName]]} { continue }
     dict set done [$inst getName] 1
     set stronger [eco_stronger_master [[$inst getMaster] getName]]
     set master [expr {$stronger eq "" ? "NULL" : [[ord::get_db] findMaster $stronger]}]
