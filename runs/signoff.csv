@@ -52,16 +52,16 @@ dwe_top,bench_aniso4_pixels_per_kcycle,1000
 dwe_top,bench_aniso4_probes_per_kcycle,4000
 dwe_top,bench_cycles,35620
 dwe_top,bench_hit_pixels_per_kcycle,1000
-dwe_top,cell_area_um2,3136.45
+dwe_top,cell_area_um2,3137.13
 dwe_top,core_area_um2,98033.6
 dwe_top,die_area_um2,100926
 dwe_top,excepted_endpoints,388
 dwe_top,exceptions,18
-dwe_top,hold_slack_ns,0.005815
+dwe_top,hold_slack_ns,0.006158
 dwe_top,max_delays_ns,10.943
 dwe_top,period_ns,0.943
-dwe_top,power_mw,133.386
-dwe_top,setup_slack_ns,0.01217
+dwe_top,power_mw,133.385
+dwe_top,setup_slack_ns,0.0118
 dwe_top,synth_cells,13221
 dwe_top,timed_endpoints,19801
-dwe_top,wire_length_um,315440
+dwe_top,wire_length_um,315434
