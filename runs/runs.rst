@@ -401,3 +401,24 @@ row says so).
      - 0
      - round 2's route of 44 nets on the kept wires: 881, 751, 750, 13, 3, 3, 0 (32 minutes)
      - the session stopped after writing its database, on its script edited while it ran, and make deleted the database; the run showed that the flow read the port budgets on another register than sign-off
+   * - T13
+     - ``dwe_top``
+     - T12 from the detailed route; ECO stage in two rounds, SDC read after the SPEF, setup margin 5 ps (``1999445``)
+     - final, whole sign-off run: FAIL only on one slew (electrical) and on the pending rows of slack and clocks that nothing failed any longer
+     - +12.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - round 1, all nets: 7,627, 1,788, 1,710, 64, 8, 4, 4, 0 (1,589 s); round 2, 62 nets on kept wires: 873, 757, 755, 3, 0 (1,174 s)
+     - one D pin at 326.9 ps against 320 ps at SS; gate-level simulation, clocks, IR, DRC, LVS pass
+   * - T14
+     - ``dwe_top``
+     - T13 with a third ECO round (drivers of nets over the slew limit sized to 300 ps; ``060497f``)
+     - final, whole sign-off run: **SIGNOFF PASS** (29 checks)
+     - +11.8 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - round 3, 12 nets on kept wires: 474, 472, 472, 5, 0 (2,117 s on 7 threads beside a sign-off run)
+     - repair_design put a buffer on the slow spine net before the sizing step, which then found no driver over the limit
+

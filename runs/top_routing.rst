@@ -829,3 +829,44 @@ outputs were renamed from ``5_3_eco`` to ``5_3_eco_2`` when the third round
 took that name, and the stamps were written again: the change to the ECO
 script acts only when the variable is set, which only the third round's rule
 does (the partitions' stages kept as before).
+
+T14: the third round, and SIGNOFF PASS
+--------------------------------------
+
+T13's whole sign-off run (``runs/excerpts/signoff_T13.txt``) passed every
+check but one slew: setup +12.2 ps, hold +5.8 ps, clock-pin slews, gate-level
+simulation (22 of 22), IR, DRC and LVS; ``slack`` and ``clocks`` failed only
+because their pending rows had nothing left under them, and ``electrical``
+stayed open on the D pin at 326.9 ps. T14 is T13 with the third round
+(``060497f``): its ``repair_design`` put one buffer on that net, so the
+sizing step found no driver over the limit (its closing line, 'pins over
+their slew limit remain', counts them at the lowered 300 ps limit, before
+the limit is lifted again); it added five hold buffers for endpoints under
+the 6 ps margin and routed its 12 changed nets on the kept wires to no
+marker. Its extraction read setup +11.2 ps and hold +6.2 ps.
+
+T14's whole recorded sign-off run (``runs/excerpts/signoff_T14.txt``, 10
+cores, 17 minutes) ends **SIGNOFF PASS dwe_top** with 29 checks passed: setup
++11.8 ps at SS, hold +6.2 ps at FF, no pin over its slew limit, clock-pin
+slews and port-register skew within their limits, gate-level simulation 22 of
+22, IR, DRC (no marker beyond the 19 rules that stock blocks break), LVS,
+equivalence, bench, coverage, mutants and the levels check.
+
+.. list-table:: The top's ECO rounds on this machine (T13, T14)
+   :header-rows: 1
+
+   * - round
+     - seconds
+     - threads
+   * - 1 (repairs, every net routed again)
+     - 1,589
+     - 14
+   * - 2 (repairs, 62 nets routed on the kept wires)
+     - 1,174
+     - 14
+   * - 3 (one repair buffer and five hold buffers, 12 nets)
+     - 2,117
+     - 7, beside a sign-off run
+
+Every pass of a route on the kept wires visits the whole die, so a round
+costs 20 to 35 minutes however few nets it changes.
