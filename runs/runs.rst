@@ -421,4 +421,14 @@ row says so).
      - 0
      - round 3, 12 nets on kept wires: 474, 472, 472, 5, 0 (2,117 s on 7 threads beside a sign-off run)
      - repair_design put a buffer on the slow spine net before the sizing step, which then found no driver over the limit
+   * - EA4
+     - ``dwe_lane_eco``
+     - EA3's ECO lane; its final, GDS and view stages built again when the ECO stage's stamp changed (``fe47b54``)
+     - whole sign-off run: **SIGNOFF PASS** (29 checks)
+     - +27.8 (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - the functional ECO's database of EA3, not routed again
+     - ``runs/excerpts/signoff_EA4.txt``
 
