@@ -427,7 +427,7 @@ row says so).
      - whole sign-off run: **SIGNOFF PASS** (29 checks)
      - +27.8 (sign-off)
      - 0
-     - passed (sign-off)
+     - +6.6 (sign-off)
      - 0
      - the functional ECO's database of EA3, not routed again
      - ``runs/excerpts/signoff_EA4.txt``
