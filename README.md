@@ -25,8 +25,8 @@ The base design is signed off at every level: `dwe_lane` (run L10),
 recorded run, and the project's own checks pass on them (scan shift through
 every chain, the four-state reset, flat timing across the hierarchy and
 `make check-targets`); `signoff/pending` is empty. The ECO A lane gives
-`SIGNOFF PASS` (EA3). Open: the ECO B top (issue 13) has no database or
-sign-off run yet, `make views` has not been run at this commit, and
+`SIGNOFF PASS` (EA3, EA4). Open: the ECO B top (issue 13) has no signed-off
+database yet, so `make views` has built only the base revision's views, and
 `make signoff` has not been run end to end from a clean checkout. The RTL is
 frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
 
@@ -62,7 +62,9 @@ frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
   checks requests from the first release of `rst_n` on (`runs/top_routing.rst`).
 - ECO A (round half to even in the lane's normalize stage) on L10's routed
   database (run EA3) added 69 cells and moved none, with no router marker;
-  its whole recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks).
+  its whole recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks),
+  and again as EA4 after its final and view stages were built again
+  (+27.8 ps setup, +6.6 ps hold).
 - ECO B (the dispatcher passes over a lane without credit) is specified,
   patched and passes its benches. Its layout script on the frozen top now
   ends with a round of the ECO stage for hold (no clock buffer, since the
@@ -70,7 +72,9 @@ frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
   removed 135, with -18.8 ps of hold at the changed endpoints after
   placement. The ECO top has no finished database or sign-off run.
 - Hand-off: `make views` builds both revisions' views, with the SDC written
-  out resolved and read back alone; it has not been run at this commit.
+  out resolved and read back alone. Its base half (`make views-base`) ran on
+  L10, S8 and T14 and every resolved SDC read back alone
+  (`runs/excerpts/views_base_T14.txt`); the ECO half waits for the ECO B top.
   `doc/integration.rst` holds the integration notes.
 
 The lane's figures come from L10, setup's from S8, the ECO lane's from EA3
@@ -110,7 +114,7 @@ report lines are in `runs/excerpts/`.
 | four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L10, S8, T14 |
 | ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L10 |
 | ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA3, `scripts/eco_disturbance.tcl` |
-| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS, ECO lane PASS; ECO top not run | L10, S8, T14, EA3 |
+| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS, ECO lane PASS; ECO top not run | L10, S8, T14, EA4 |
 
 `signoff/pending` is empty: no check of the base design is open. What is
 open is listed under Status: the ECO B top, `make views` and a clean
