@@ -870,3 +870,20 @@ equivalence, bench, coverage, mutants and the levels check.
 
 Every pass of a route on the kept wires visits the whole die, so a round
 costs 20 to 35 minutes however few nets it changes.
+
+ECO B on T14 (EB2, unfinished)
+------------------------------
+
+``make dwe_top.eco`` ran on T14's final database (10 threads; a first start
+on 4 threads was stopped after its pin access and replaced). The functional
+ECO found 47 changed endpoints and no new register, copied 242 cells into
+the frozen top, removed 135 dead ones, placed the new cells at most 1.09 um
+from their start, and read the changed endpoints at +141.2 ps of setup and
+-18.8 ps of hold after placement. Its route of the 344 changed nets on the
+kept wires went from 1,137 to 530 markers in two passes; the third had run
+for over 40 minutes with about four threads busy when the session ended,
+so it wrote no database, and the hold round of the ECO stage that
+``flow/eco/eco_flow.mk`` now runs after it has not run. Whether the 135
+removed cells count against the 300-cell limit is for the ``[frozen]``
+table's figures to show; the project's disturbance script counts added and
+moved cells.
