@@ -434,11 +434,11 @@ row says so).
    * - EB2
      - ``dwe_top_eco``
      - ECO B by ``flow/eco/functional_eco.tcl`` on T14's final database, to be followed by a round of the ECO stage for hold (``0f057ce``; 10 threads)
-     - functional ECO's route (stopped at the session's end, in its third pass)
+     - functional ECO's route (stopped at the session's end, in its second attempt)
      - +141.2 at the changed endpoints after placement (flow)
      - --
      - -18.8 at the changed endpoints after placement (flow)
      - --
-     - 344 nets routed again on the kept wires: 1,137, 530, then a third pass that ran over 40 minutes with about four threads busy
+     - 344 nets routed again on the kept wires: 1,137, 530, then DRT-1231 in the third pass (no access point at ``u_dispatch.g_entry[7].stored[50]`` SI); that net lost its wires and the route began again: 1,659 after its first pass
      - 242 cells added, 135 removed, 47 endpoints changed, new cells at most 1.09 um from their start; no database written
 

@@ -880,10 +880,16 @@ ECO found 47 changed endpoints and no new register, copied 242 cells into
 the frozen top, removed 135 dead ones, placed the new cells at most 1.09 um
 from their start, and read the changed endpoints at +141.2 ps of setup and
 -18.8 ps of hold after placement. Its route of the 344 changed nets on the
-kept wires went from 1,137 to 530 markers in two passes; the third had run
-for over 40 minutes with about four threads busy when the session ended,
-so it wrote no database, and the hold round of the ECO stage that
-``flow/eco/eco_flow.mk`` now runs after it has not run. Whether the 135
+kept wires went from 1,137 to 530 markers in two passes (22 minutes each,
+with about four threads busy); the third stopped on DRT-1231, a pin with no
+access point (``u_dispatch.g_entry[7].stored[50]`` SI, among the reorder
+entries beside the new cones), as S7's route on kept wires had. The script
+took that net's wires away and began the route again, which stood at 1,659
+markers after its first pass when the session ended; so no database was
+written, and the hold round of the ECO stage that ``flow/eco/eco_flow.mk``
+now runs after it has not run. The base ECO stage answers DRT-1231 by
+routing every net again, which a functional ECO may not do, since its other
+wires are to be kept; a retry costs a whole route of the 344 nets. Whether the 135
 removed cells count against the 300-cell limit is for the ``[frozen]``
 table's figures to show; the project's disturbance script counts added and
 moved cells.
