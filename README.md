@@ -70,7 +70,10 @@ frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
   ends with a round of the ECO stage for hold (no clock buffer, since the
   `[frozen]` table keeps the clock tree); on T14 it added 242 cells and
   removed 135, with -18.8 ps of hold at the changed endpoints after
-  placement. The ECO top has no finished database or sign-off run.
+  placement (run EB2). Its route of the 344 changed nets on the kept wires
+  stopped on DRT-1231 (a pin with no access point beside the new cones) in
+  its third pass and began again, and was unfinished when the session ended:
+  the ECO top has no database or sign-off run (`runs/top_routing.rst`).
 - Hand-off: `make views` builds both revisions' views, with the SDC written
   out resolved and read back alone. Its base half (`make views-base`) ran on
   L10, S8 and T14 and every resolved SDC read back alone
