@@ -433,7 +433,7 @@ row says so).
      - ``runs/excerpts/signoff_EA4.txt``
    * - EB2
      - ``dwe_top_eco``
-     - ECO B by ``flow/eco/functional_eco.tcl`` on T14's final database, to be followed by a round of the ECO stage for hold (``0f057ce``; 10 threads)
+     - ECO B by ``flow/eco/functional_eco.tcl`` on T14's final database, to be followed by a round of the ECO stage for hold (``0f057ce``; 4 threads, set by the top's ``setup.tcl``)
      - functional ECO's route (stopped at the session's end, in its second attempt)
      - +141.2 at the changed endpoints after placement (flow)
      - --

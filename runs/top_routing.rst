@@ -874,14 +874,16 @@ costs 20 to 35 minutes however few nets it changes.
 ECO B on T14 (EB2, unfinished)
 ------------------------------
 
-``make dwe_top.eco`` ran on T14's final database (10 threads; a first start
-on 4 threads was stopped after its pin access and replaced). The functional
+``make dwe_top.eco`` ran on T14's final database (started with 10 threads,
+after a first start on 4 was stopped after its pin access; the top's
+``setup.tcl`` sets four threads and the functional ECO script set none of its
+own, so the whole run, its route too, ran on four: ``ORD-0030``, and a CPU
+time of 84 minutes in 22 of wall time a pass). The functional
 ECO found 47 changed endpoints and no new register, copied 242 cells into
 the frozen top, removed 135 dead ones, placed the new cells at most 1.09 um
 from their start, and read the changed endpoints at +141.2 ps of setup and
 -18.8 ps of hold after placement. Its route of the 344 changed nets on the
-kept wires went from 1,137 to 530 markers in two passes (22 minutes each,
-with about four threads busy); the third stopped on DRT-1231, a pin with no
+kept wires went from 1,137 to 530 markers in two passes (22 minutes each); the third stopped on DRT-1231, a pin with no
 access point (``u_dispatch.g_entry[7].stored[50]`` SI, among the reorder
 entries beside the new cones), as S7's route on kept wires had. The script
 took that net's wires away and began the route again, which stood at 1,659

@@ -38,9 +38,10 @@ $(ECO_BUILD)/$(1)/1_synth.v: $(ECO_BUILD)/$(1)/rtl.sha256 $$(SYNTH_LIBERTY) $$(S
 	mv $$@.tmp $$@
 
 $(ECO_BUILD)/$(1)/$(ECO_FUNCTIONAL_$(1)).odb: $(ECO_FROZEN)/$(1)/6_final.odb $(ECO_FROZEN)/$(1)/1_synth.v \
-    $(ECO_BUILD)/$(1)/1_synth.v flow/eco/functional_eco.tcl $$(ECO_VIEWS_$(1))
+    $(ECO_BUILD)/$(1)/1_synth.v flow/eco/functional_eco.tcl $$(wildcard flow/$(1)/functional_eco_options.tcl) \
+    $$(ECO_VIEWS_$(1))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	BUILD_DIR=$(ECO_BUILD) FROZEN_DIR=$(ECO_FROZEN) SDC_DIR=$$(FLOW_SDC) DESIGN=$(1) \
+	BUILD_DIR=$(ECO_BUILD) FROZEN_DIR=$(ECO_FROZEN) SDC_DIR=$$(FLOW_SDC) DESIGN=$(1) ROUTE_THREADS=$$(ROUTE_THREADS) \
 	/usr/bin/time -f "$(ECO_FUNCTIONAL_$(1)).odb %e s" -o $$(@D)/reports/$(ECO_FUNCTIONAL_$(1)).odb.time \
 	$$(OPENROAD) -exit -no_splash -threads $$(FLOW_THREADS) -log $$(@D)/logs/$(ECO_FUNCTIONAL_$(1)).odb.log \
 	  flow/eco/functional_eco.tcl

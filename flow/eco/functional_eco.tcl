@@ -1,5 +1,11 @@
 source [file dirname [info script]]/../$::env(DESIGN)/setup.tcl
 source $flow_dir/common/clock_procs.tcl
+# A level's options for this script alone stand in
+# flow/LEVEL/functional_eco_options.tcl (threads, padding of the new cells,
+# the route's retries). Without them the script runs as for ECO A.
+if {[file exists $flow_dir/$design/functional_eco_options.tcl]} {
+  source $flow_dir/$design/functional_eco_options.tcl
+}
 set frozen_dir $::env(FROZEN_DIR)/$design
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "layout"}]
 file mkdir $results/reports
@@ -854,7 +860,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A level may keep each new cell a few sites off its neighbors
+# (eco_cell_padding): the router groups abutting cells into one access
+# pattern, so a new cell that abuts a frozen one can change the access points
+# of the frozen cell's kept wires.
+set padding [expr {[info exists eco_cell_padding] ? $eco_cell_padding : 0}]
+foreach inst $new_cells {
+  if {$padding > 0} {
+    dpl::set_padding_inst $inst $padding $padding
+  }
+}
 detailed_placement {*}$legalize
+if {$padding > 0} {
+  check_placement -verbose
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -895,16 +914,22 @@ global_route -end_incremental
 
 # The router can stop on a pin that it finds no access point for, on a net
 # that the ECO did not touch (DRT-1231). That net loses its wires too, and
-# the route runs again from the start, at most three times.
+# the route runs again from the start, at most three times (a level may allow
+# more, eco_route_attempts). A level may also take the wires of every signal
+# net with a pin on a standard cell within eco_reroute_window um of the
+# failing cell, so that the router routes that spot from its guides.
 proc eco_detailed_route {report} {
+  global eco_route_attempts eco_reroute_window rerouted
   set block [ord::get_db_block]
+  set attempts [expr {[info exists eco_route_attempts] ? $eco_route_attempts : 4}]
+  set window [expr {[info exists eco_reroute_window] ? [ord::microns_to_dbu $eco_reroute_window] : 0}]
   for {set attempt 1} {1} {incr attempt} {
     set output {}
     set command [list detailed_route -output_drc $report -droute_end_iter 32 -verbose 1]
     if {![catch {tee -variable output $command} message]} {
       return
     }
-    if {$attempt > 3 || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+    if {$attempt >= $attempts || $message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
                                $output -> inst_name pin_name]} {
       utl::error FLW 96 "detailed_route, attempt $attempt: $message"
     }
@@ -920,7 +945,35 @@ proc eco_detailed_route {report} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    utl::warn FLW 98 "no access point at $inst_name/$pin_name: [$net getName] routed again, attempt [expr {$attempt + 1}]"
+    lappend rerouted [$net getName]
+    set cleared 0
+    if {$window > 0} {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $window}]
+      set y0 [expr {[$box yMin] - $window}]
+      set x1 [expr {[$box xMax] + $window}]
+      set y1 [expr {[$box yMax] + $window}]
+      foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach other_iterm [$other getITerms] {
+          set other_net [$other_iterm getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || [$other_net getWire] eq "NULL"} {
+            continue
+          }
+          odb::dbWire_destroy [$other_net getWire]
+          lappend rerouted [$other_net getName]
+          incr cleared
+        }
+      }
+      set rerouted [lsort -unique $rerouted]
+    }
+    utl::warn FLW 98 "no access point at $inst_name/$pin_name: [$net getName] and $cleared nets within [ord::dbu_to_microns $window] um routed again, attempt [expr {$attempt + 1}]"
   }
 }
 eco_detailed_route $results/reports/5_3_eco_drc.rpt

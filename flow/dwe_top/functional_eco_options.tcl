@@ -1,0 +1,20 @@
+# Options of the functional ECO (flow/eco/functional_eco.tcl) for dwe_top,
+# that is ECO B on the frozen top.
+
+# Each pass of the route on the kept wires visits the whole top: 22 minutes
+# on the four threads that setup.tcl sets, in EB2 (runs/top_routing.rst). The
+# make rule passes the router's thread count.
+set_thread_count $::env(ROUTE_THREADS)
+
+# EB2 placed the 242 new cells abutting frozen ones. The router groups
+# abutting cells into one access pattern, and its third pass stopped on
+# DRT-1231 at the scan input of a frozen dispatcher flop beside the new cones.
+# A site of padding on each side keeps every frozen cell's row group as it
+# was routed.
+set eco_cell_padding 1
+
+# If the router still stops on DRT-1231, the failing net and every signal net
+# with a pin within 3 um of the failing cell lose their wires, and the route
+# runs again, up to six times in all.
+set eco_route_attempts 6
+set eco_reroute_window 3.0
