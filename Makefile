@@ -46,15 +46,19 @@ early: build/dwe_lane/3_place.odb build/dwe_setup/1_synth.v build/dwe_top/1_synt
 SIGNOFF_THREADS ?= 8
 ECO_LEVELS := dwe_lane_eco dwe_top_eco
 
+# Every step goes ahead when an earlier one fails (the ECO levels' runs then
+# fail on what is missing), and the recipe fails at its end if any did.
 signoff: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.final
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level; \
-	done
-	$(MAKE) scan-shift reset-four-state flat-timing check-targets
-	$(MAKE) eco-layout
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k scan-shift reset-four-state flat-timing check-targets || status=1; \
+	$(MAKE) eco-layout || status=1; \
 	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level; \
-	done
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Both revisions into build/views/base and build/views/eco. The views are
