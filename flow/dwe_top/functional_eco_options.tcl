@@ -18,3 +18,8 @@ set eco_cell_padding 1
 # runs again, up to six times in all.
 set eco_route_attempts 6
 set eco_reroute_window 3.0
+
+# EB3's ECO netlist failed sign-off's equivalence on u_dispatch.occupancy[5],
+# whose change the signatures alone did not show; cones are compared by their
+# supports as well.
+set eco_compare_support 1

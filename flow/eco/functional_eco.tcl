@@ -230,15 +230,38 @@ proc leaf_value {name} {
                 (($a & $b) << (3 * $block_bits)) | (($a & $b & $c & $d) << (4 * $block_bits))}]
 }
 
+# SUPPORTS
+# A level may also compare the cones' supports (eco_compare_support): every
+# cone boundary gets four bits of a 1024-bit word from its name, and a gate's
+# output the OR of its inputs' words. An endpoint whose word differs between
+# the two netlists changes its cone, and a frozen net is taken for a new one
+# only with an equal word too. Signatures alone missed ECO B's change of
+# u_dispatch.occupancy[5] (EB3: sign-off's equivalence and gate-level runs
+# failed on it): it shows only when the five bits below are ones and the lane
+# in turn has no credit, and it widens the bit's support to every lane's
+# credit.
+set compare_support [expr {[info exists eco_compare_support] && $eco_compare_support}]
+proc support_bits {name} {
+  set value 0
+  foreach salt {a b c d} {
+    set value [expr {$value | (1 << ([zlib crc32 $salt$name] % 1024))}]
+  }
+  return $value
+}
+
 proc simulate {netlist} {
-  global lambdas lambda_inputs mask
+  global lambdas lambda_inputs mask compare_support
   set cells [dict get $netlist cells]
   set drivers {}
   set values [dict create <0> 0 <1> $mask]
+  set supports [dict create <0> 0 <1> 0]
   set endpoints {}
   foreach port [dict get $netlist inputs] {
     dict set drivers $port [list "" $port]
     dict set values $port [leaf_value port/$port]
+    if {$compare_support} {
+      dict set supports $port [support_bits port/$port]
+    }
   }
   foreach port [dict get $netlist outputs] {
     dict set endpoints port/$port $port
@@ -256,6 +279,9 @@ proc simulate {netlist} {
         dict set drivers $net [list $inst $pin]
         if {!$gate} {
           dict set values $net [leaf_value $inst/$pin]
+          if {$compare_support} {
+            dict set supports $net [support_bits $inst/$pin]
+          }
         }
       } elseif {!$gate} {
         dict set endpoints $inst/$pin $net
@@ -273,6 +299,7 @@ proc simulate {netlist} {
       if {[dict exists [dict get $lambdas [lindex [dict get $cells $inst] 0]] $pin]} { continue }
       if {![dict exists $drivers $net]} {
         dict set values $net 0
+        dict set supports $net 0
       }
       if {![dict exists $values $net]} {
         dict lappend readers $net $inst
@@ -296,6 +323,15 @@ proc simulate {netlist} {
       }]
       set net [dict get $pins $pin]
       dict set values $net [apply $lambda {*}$arguments]
+      if {$compare_support} {
+        set support 0
+        foreach input [dict get $lambda_inputs $master] {
+          if {[dict exists $pins $input]} {
+            set support [expr {$support | [dict get $supports [dict get $pins $input]]}]
+          }
+        }
+        dict set supports $net $support
+      }
       if {[dict exists $readers $net]} {
         foreach reader [dict get $readers $net] {
           dict incr waiting $reader -1
@@ -310,7 +346,7 @@ proc simulate {netlist} {
   if {$evaluated != [llength $gates]} {
     error "[expr {[llength $gates] - $evaluated}] gates lie on a combinational loop"
   }
-  return [dict create cells $cells drivers $drivers values $values endpoints $endpoints]
+  return [dict create cells $cells drivers $drivers values $values supports $supports endpoints $endpoints]
 }
 
 if {$step eq "cones" && [info exists partitions]} {
@@ -331,7 +367,12 @@ set eco [simulate [read_netlist $results/1_synth.v]]
 utl::info FLW 80 "frozen netlist [dict size [dict get $frozen cells]] cells, ECO netlist [dict size [dict get $eco cells]] cells"
 
 # CHANGED CONES
+proc net_support {netlist net} {
+  set supports [dict get $netlist supports]
+  return [expr {[dict exists $supports $net] ? [dict get $supports $net] : 0}]
+}
 set changed {}
+set support_changed 0
 set added_registers {}
 set removed_registers {}
 set frozen_ends [dict get $frozen endpoints]
@@ -349,6 +390,9 @@ foreach key [lsort -dictionary [dict keys [dict merge $frozen_ends $eco_ends]]] 
   set after [dict get [dict get $eco values] [dict get $eco_ends $key]]
   if {$before != $after} {
     lappend changed $key
+  } elseif {$compare_support && [net_support $frozen [dict get $frozen_ends $key]] != [net_support $eco [dict get $eco_ends $key]]} {
+    lappend changed $key
+    incr support_changed
   }
 }
 set added_registers [lsort -unique $added_registers]
@@ -362,7 +406,7 @@ foreach key $changed {
     utl::error FLW 82 "the clock of $inst changes, and the clock tree is frozen"
   }
 }
-utl::info FLW 83 "[llength $changed] endpoints change their cones, [llength $added_registers] registers are new"
+utl::info FLW 83 "[llength $changed] endpoints change their cones ($support_changed by their support alone), [llength $added_registers] registers are new"
 
 set channel [open $results/reports/eco_cones.txt w]
 puts $channel "endpoint"
@@ -384,7 +428,7 @@ proc popcount {value} {
 set frozen_nets {}
 dict for {net value} [dict get $frozen values] {
   if {[dict exists [dict get $frozen drivers] $net]} {
-    dict lappend frozen_nets [format %llx $value] $net
+    dict lappend frozen_nets [format %llx/%llx $value [net_support $frozen $net]] $net
   }
 }
 
@@ -411,7 +455,7 @@ if {$step eq "cones"} {
     set value [dict get [dict get $eco values] $net]
     set ones [popcount $value]
     if {[string trim [dict get $cell_functions $master $pin] "() "] ne "A"} {
-      if {[dict exists $frozen_nets [format %llx $value]] && $ones >= 64 && $ones <= 5 * $block_bits - 64} {
+      if {[dict exists $frozen_nets [format %llx/%llx $value [net_support $eco $net]]] && $ones >= 64 && $ones <= 5 * $block_bits - 64} {
         incr reused
         continue
       }
@@ -668,7 +712,7 @@ proc build_net {net} {
     return $result
   }
   set value [dict get $eco_values $net]
-  set key [format %llx $value]
+  set key [format %llx/%llx $value [net_support $::eco $net]]
   set ones [popcount $value]
   if {[dict exists $frozen_nets $key] && $ones >= 64 && $ones <= 5 * $block_bits - 64} {
     foreach candidate [dict get $frozen_nets $key] {
