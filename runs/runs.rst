@@ -441,4 +441,14 @@ row says so).
      - --
      - 344 nets routed again on the kept wires: 1,137, 530, then DRT-1231 in the third pass (no access point at ``u_dispatch.g_entry[7].stored[50]`` SI); that net lost its wires and the route began again: 1,659 after its first pass
      - 242 cells added, 135 removed, 47 endpoints changed, new cells at most 1.09 um from their start; no database written
+   * - EB3
+     - ``dwe_top_eco``
+     - EB2 with the functional ECO's top options: 8 router threads, a site of padding round each new cell, up to six route attempts clearing a 3 um window on DRT-1231 (``b04cfd6``); then round 2 of the ECO stage
+     - final, GDS; whole sign-off run stopped in its DRC check (no verdict): FAIL equiv and rtl, gate-level simulation 11 of 22
+     - +141.2 at the changed endpoints after placement; +10.5 after round 2 (flow)
+     - --
+     - -18.8 after placement; +6.3 after round 2 (flow)
+     - --
+     - functional route, 344 nets: 1,134, 536, DRT-1231 at the same pin as EB2; again with 189 more nets cleared: 1,796, 1,069, 1,038, 517, then 514 to the last pass (4,602 s); round 2, 258 nets: 1,084, 76, 31, 5, 5, 0 (2,175 s)
+     - 245 cells added, 135 removed, 0 moved, 2 resized (disturbance pass); equivalence failed on ``u_dispatch.occupancy[5]``, a change that the cone signatures missed (``runs/excerpts/signoff_EB3.txt``)
 

@@ -895,3 +895,60 @@ wires are to be kept; a retry costs a whole route of the 344 nets. Whether the 1
 removed cells count against the 300-cell limit is for the ``[frozen]``
 table's figures to show; the project's disturbance script counts added and
 moved cells.
+
+ECO B on T14 (EB3)
+------------------
+
+EB3 ran ``flow/eco/functional_eco.tcl`` at ``b04cfd6`` with the top's new
+options (``flow/dwe_top/functional_eco_options.tcl``): the router's thread
+count from the make rule (8), a site of placement padding on each side of
+every new cell, and up to six route attempts, each retry clearing the wires
+of every signal net with a pin within 3 um of the cell that the router could
+not reach. The cones, the copied cells and the timing after placement were
+EB2's (47 endpoints, 242 cells added, 135 removed, +141.2 and -18.8 ps at the
+changed endpoints); the padding moved no new cell farther than 1.61 um.
+
+The padding did not change the first passes (1,134 and 536 markers against
+EB2's 1,137 and 530), and the third pass stopped on DRT-1231 at the same pin,
+``u_dispatch.g_entry[7].stored[50]`` SI. Read against the frozen database,
+that pin's M2 shape runs from x = 44.909 to 45.032 um, and the router's
+global cells are 0.57 um wide from x = 0, so the cell line at 45.030 um cuts
+the shape 2 nm from its end. The router's windows are whole global cells,
+so a window whose west edge is that line holds a sliver of the pin and none
+of its access points (x = 44.937 um); the likely reading, not traced in the
+router, is that the third pass has a window edge there and ripped up the
+pin's net in it. The retry cleared net10257 and 188 nets within 3 um and
+passed that pass: 1,796, 1,069, 1,038 and 517 markers. It then stood at 514
+markers from the fifth pass to the last, each pass taking no time: 455
+metal spacing, 26 shorts and 33 end-of-line or cut rules, 450 of them more
+than 2 um from any new cell, between clock nets and the VDD and VSS rails on
+M1 and M2. Every ECO round of T13 and T14 on kept wires also began with
+hundreds of markers (873 and 474) that its fourth pass cleared. The
+functional ECO took 4,602 s.
+
+Round 2 of the ECO stage (``ECO_KEEP_CLOCK_TREE``) then read the functional
+ECO's marker report, took the wires of the 258 nets in it or changed by the
+round, and routed them: 1,084, 76, 31, 5, 5, 0 markers in 2,175 s. Its repair
+added a buffer for a slew, two hold buffers and two threshold swaps, and the
+flow read +10.5 ps of setup and +6.3 ps of hold. The project's disturbance
+count: 245 cells added, 135 removed, none moved, 2 resized (pass, limit 300).
+
+Sign-off (``runs/excerpts/signoff_EB3.txt``) failed the equivalence and
+RTL checks on one register, ``u_dispatch.occupancy[5]``, and every
+gate-level run of the final netlist. The functional ECO compares cones by
+random signatures, and this bit changes only when the five bits below it are
+ones and the lane in turn has no credit, so the signatures matched and its
+frozen cone was kept. Timing, the ``[frozen]`` table, clocks, electrical
+checks, routing and LVS passed. The run was stopped in its DRC check: at
+08:03 the kernel ended the clean-checkout run's top ECO round for lack of
+memory, with EB3's sign-off, EB4's functional ECO and that round running
+together, and the sign-off run was stopped to make room for the clean run to
+go on. Mutants passed with a new survivor, 28: the turn after a
+dispatch taken as the chosen lane instead of the one after it
+(``tb/README.rst``).
+
+The functional ECO now also compares the cones' supports (a 1024-bit word
+a net, each boundary setting four bits; option ``eco_compare_support``, set
+for the top only, so that the lane's signed-off ECO A is not rebuilt); a
+frozen net is reused only with an equal support as well. On T14 this adds
+exactly ``u_dispatch.occupancy[5]`` to the changed endpoints (EB4).
