@@ -451,4 +451,14 @@ row says so).
      - --
      - functional route, 344 nets: 1,134, 536, DRT-1231 at the same pin as EB2; again with 189 more nets cleared: 1,796, 1,069, 1,038, 517, then 514 to the last pass (4,602 s); round 2, 258 nets: 1,084, 76, 31, 5, 5, 0 (2,175 s)
      - 245 cells added, 135 removed, 0 moved, 2 resized (disturbance pass); equivalence failed on ``u_dispatch.occupancy[5]``, a change that the cone signatures missed (``runs/excerpts/signoff_EB3.txt``)
+   * - EB4
+     - ``dwe_top_eco``
+     - EB3 with the cones also compared by their supports (``ff375c3``); then round 2 of the ECO stage
+     - final, GDS, whole sign-off run: **SIGNOFF PASS** (30 checks)
+     - +12.0 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - functional route, 346 nets: 1,194, 506, DRT-1231 at EB3's pin; again with 189 more nets cleared: 1,869, 1,038, 1,005, 506, then 504 to the last pass (4,792 s); round 2, 250 nets: 1,065, 69, 47, 5, 5, 0 (2,298 s); sign-off DRC 0
+     - 48 endpoints changed (one by its support alone), 252 cells added, 164 removed, 0 moved, 1 resized; equivalence and gate-level simulation 22 of 22 pass (``runs/excerpts/signoff_EB4.txt``)
 
