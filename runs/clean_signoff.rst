@@ -24,7 +24,29 @@ The top's routes repeat T14's: the detailed route went 9,342, 2,140,
 Results
 -------
 
-RESULTS_PLACEHOLDER
+The three whole sign-off runs of ``make signoff`` give **SIGNOFF PASS** at
+``dwe_lane`` (27 checks), ``dwe_setup`` (27) and ``dwe_top`` (29), with
+the figures of L10, S8 and T14: lane +27.6 ps setup and +6.3 ps hold, setup
++24.5 and +3.9 ps, top +11.8 and +6.2 ps, IR 0.31%, 0.38% and 2.19%,
+port-register skew 28.1, 22.0 and 31.7 ps, DRC 0 at every level. The
+project's checks that the recipe runs next all pass: scan shift (lane 2,
+setup 2, top 12 chains), the four-state reset (5, 3 and 6 control outputs
+known), flat timing in both modes (+11.8 ps setup at SS, +3.9 ps hold at FF)
+and ``make check-targets`` (plain channel 4.34 um, IR 2.57% summed over the
+levels, SLVT 0.26% at the top). Excerpt: ``runs/excerpts/signoff_C1.txt``.
+
+The ECO half of the recipe (``make eco-layout`` and the ECO levels' runs)
+began at 11:00 and was stopped in the ECO lane's route when the session
+closed. The checkout (``251a893``) predates the functional ECO's fixes of
+this session (``b04cfd6``, ``ff375c3``), so its ECO B top would have repeated
+EB2 and EB3; the ECO revision's half of a clean ``make signoff`` is still
+to be run.
+
+Wall time: 2 h 23 min to the stop (partitions to their views and the top to
+its detailed route), 10 min stopped, then 2 h 48 min from the top's first
+ECO round to the end of the project's checks, of which the three sign-off
+runs took about 50 minutes (one after the other, beside the ECO top's
+sign-off run in the working build).
 
 Stage times
 -----------

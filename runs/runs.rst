@@ -461,4 +461,14 @@ row says so).
      - 0
      - functional route, 346 nets: 1,194, 506, DRT-1231 at EB3's pin; again with 189 more nets cleared: 1,869, 1,038, 1,005, 506, then 504 to the last pass (4,792 s); round 2, 250 nets: 1,065, 69, 47, 5, 5, 0 (2,298 s); sign-off DRC 0
      - 48 endpoints changed (one by its support alone), 252 cells added, 164 removed, 0 moved, 1 resized; equivalence and gate-level simulation 22 of 22 pass (``runs/excerpts/signoff_EB4.txt``)
+   * - C1
+     - every level
+     - ``make signoff`` in a clean clone of ``251a893`` (12 router and sign-off threads; resumed once after the kernel stopped it for lack of memory)
+     - whole sign-off runs **SIGNOFF PASS** at ``dwe_lane``, ``dwe_setup``, ``dwe_top``; scan shift, four-state reset, flat timing, check-targets pass; ECO half stopped
+     - +27.6, +24.5, +11.8 (sign-off)
+     - 0
+     - +6.3, +3.9, +6.2 (sign-off)
+     - 0
+     - the top's routes repeat T14's marker for marker
+     - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C1.txt``
 

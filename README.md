@@ -24,11 +24,24 @@ The base design is signed off at every level: `dwe_lane` (run L10),
 `dwe_setup` (S8) and `dwe_top` (T14) each give `SIGNOFF PASS` in a whole
 recorded run, and the project's own checks pass on them (scan shift through
 every chain, the four-state reset, flat timing across the hierarchy and
-`make check-targets`); `signoff/pending` is empty. The ECO A lane gives
-`SIGNOFF PASS` (EA3, EA4). Open: the ECO B top (issue 13) has no signed-off
-database yet, so `make views` has built only the base revision's views, and
-`make signoff` has not been run end to end from a clean checkout. The RTL is
-frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
+`make check-targets`); `signoff/pending` is empty. One `make signoff` from a
+clean checkout of `251a893` (run C1, `runs/clean_signoff.rst`) rebuilt the
+three levels from the RTL, repeated T14's routes marker for marker, and gave
+`SIGNOFF PASS` at `dwe_lane`, `dwe_setup` and `dwe_top`; it was stopped once
+by the kernel for lack of memory and resumed in the same checkout (see
+there). The project's checks that the recipe runs next passed in it as well
+(scan shift, four-state reset, flat timing, check-targets;
+`runs/excerpts/signoff_C1.txt`).
+
+The ECO revision is signed off at both levels it changes: the ECO A lane
+(EA4) and the ECO B top (EB4) each give `SIGNOFF PASS`, with the
+equivalence proved against the patched RTL and the disturbance within 300
+cells (lane 69 added, top 252 added, none moved). Open: the ECO revision has
+not yet been built by one `make signoff` from a clean checkout (C1's ECO half
+began at the end of the session and was stopped), so release 1.0 is not
+marked; and the ECO top's mutant survivor 28 has no test yet
+(`tb/README.rst`). The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL
+freeze).
 
 - Lane (run L10): routed with no marker, whole `signoff run --record`
   **SIGNOFF PASS** (27 checks, +27.6 ps setup at SS, +6.3 ps hold at FF).
@@ -65,23 +78,26 @@ frozen at commit `016c88c` (`doc/plan.rst`, RTL freeze).
   its whole recorded run gives **SIGNOFF PASS `dwe_lane_eco`** (29 checks),
   and again as EA4 after its final and view stages were built again
   (+27.8 ps setup, +6.6 ps hold).
-- ECO B (the dispatcher passes over a lane without credit) is specified,
-  patched and passes its benches. Its layout script on the frozen top now
-  ends with a round of the ECO stage for hold (no clock buffer, since the
-  `[frozen]` table keeps the clock tree); on T14 it added 242 cells and
-  removed 135, with -18.8 ps of hold at the changed endpoints after
-  placement (run EB2). Its route of the 344 changed nets on the kept wires
-  stopped on DRT-1231 (a pin with no access point beside the new cones) in
-  its third pass and began again, and was unfinished when the session ended:
-  the ECO top has no database or sign-off run (`runs/top_routing.rst`).
+- ECO B (the dispatcher passes over a lane without credit) on T14's routed
+  database (run EB4, commit `ff375c3`): 48 endpoints changed, 252 cells
+  added, 164 removed, none moved; whole recorded run **SIGNOFF PASS
+  `dwe_top_eco`** (30 checks: +12.0 ps setup at SS, +6.3 ps hold at FF,
+  equivalence, gate-level simulation 22 of 22, the `[frozen]` table, DRC and
+  LVS). Its route on the kept wires meets DRT-1231 at one frozen scan pin in
+  every run and passes on a second attempt that clears the nets around it.
+  EB3 before it failed equivalence on `u_dispatch.occupancy[5]`, a change
+  that the layout script's cone signatures missed; cones are now compared by
+  their supports too (`runs/top_routing.rst`, EB2 to EB4).
 - Hand-off: `make views` builds both revisions' views, with the SDC written
   out resolved and read back alone. Its base half (`make views-base`) ran on
-  L10, S8 and T14 and every resolved SDC read back alone
-  (`runs/excerpts/views_base_T14.txt`); the ECO half waits for the ECO B top.
+  L10, S8 and T14, and its ECO half (`make views-eco`) on EA4, S8 and EB4;
+  every resolved SDC read back alone (`runs/excerpts/views_base_T14.txt`,
+  `runs/excerpts/views_eco_EB4.txt`).
   `doc/integration.rst` holds the integration notes.
 
 The lane's figures come from L10, setup's from S8, the ECO lane's from EA3
-and the top's from T14 (commit `060497f`), with flat timing and
+and EA4, the ECO top's from EB4 (commit `ff375c3`) and the top's from T14
+(commit `060497f`), with flat timing and
 check-targets on those three runs; the function figures come from the
 sign-off runs' benches. Sign-off figures are in `runs/signoff.csv`; key
 report lines are in `runs/excerpts/`.
@@ -117,11 +133,13 @@ report lines are in `runs/excerpts/`.
 | four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state-LEVEL` on L10, S8, T14 |
 | ECO A margin at the normalize stage | 200 ps | 750.4 ps, 166.0 um2 free | `make eco-margins-dwe_lane` on L10 |
 | ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA3, `scripts/eco_disturbance.tcl` |
-| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS, ECO lane PASS; ECO top not run | L10, S8, T14, EA4 |
+| ECO disturbance, top | 300 cells added or moved | 252 added, 0 moved, 164 removed, 1 resized (ECO B) | EB4, `scripts/eco_disturbance.tcl` and sign-off's `[frozen]` table |
+| ECO top setup and hold slack, extracted | 0 | +12.0 ps (SS), +6.3 ps (FF) | EB4 sign-off |
+| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS (again from a clean checkout in C1), ECO lane PASS, ECO top PASS | L10, S8, T14, C1, EA4, EB4 |
 
-`signoff/pending` is empty: no check of the base design is open. What is
-open is listed under Status: the ECO B top, `make views` and a clean
-`make signoff`.
+`signoff/pending` is empty: no check of either revision is open. What is
+open is listed under Status: the ECO revision's half of a clean
+`make signoff`, release 1.0 and the ECO top's survivor 28.
 
 ## Using it
 
