@@ -161,7 +161,7 @@ N = 1 and N = 4).
      - Credits from LANE3 and LANE0 reach the dispatcher's stall decision over about 370 um of spine, the kind of path that failed by 55.8 ps in run T5.
      - moderate
      - Every long spine bus, credits among them, has a register stage at each end; the 4 credits of a lane cover the 9-cycle round trip.
-     - the top's timing at global route and sign-off (not yet run on the new outline); bench ``workload`` (1000 pixels per kcycle on hits)
+     - the top's timing at global route and sign-off (T14 and the clean-checkout run C1: +11.8 ps setup at SS, no path from the credit registers failing); bench ``workload`` (1000 pixels per kcycle on hits)
    * - R16
      - The plan gave the fill bus no route to LANE0, which stands beside setup above the spine, and 257 more wires do not fit the spine (650 wires need 29.7 um).
      - serious
