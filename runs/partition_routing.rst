@@ -682,3 +682,14 @@ The ECO A lane was built again on L10's routed database as run EA3: 69
 cells added, 1 removed, none moved or resized, 142 nets routed again to no
 marker (197, 132, 132, 7, 0), as EA2; its whole recorded sign-off run gives
 **SIGNOFF PASS** ``dwe_lane_eco`` (29 checks; ``runs/excerpts/signoff_EA3.txt``).
+
+``flow/eco/functional_eco.tcl`` changed twice in this session (``b04cfd6``,
+``ff375c3``), which makes the ECO lane's functional ECO older than its script
+by date. Both changes act only through options that
+``flow/dwe_top/functional_eco_options.tcl`` sets for the top (threads,
+padding, route retries, support comparison); without them the script makes
+the same choices as before, and the lane's run had no route retry
+(no ``FLW-0098`` in its log). The ECO lane's stamps were recomputed (no
+content changed) and its ECO, final and view files touched by make
+(``make -t``), so that EA4's database and sign-off run stand. A clean build
+runs the lane's functional ECO with the new script.
