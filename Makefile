@@ -40,23 +40,55 @@ early: build/dwe_lane/3_place.odb build/dwe_setup/1_synth.v build/dwe_top/1_synt
 	signoff run signoff/dwe_top.toml --early build/dwe_top/1_synth.v -j $(THREADS) --out build/signoff_early/dwe_top
 
 # SIGN-OFF
-# Every level from its RTL to GDS, then the whole sign-off run of each level,
-# partitions first, because the top's levels check reads their runs. The ECO
-# revision follows on the base's routed databases.
+# Every level from its RTL to GDS, the whole sign-off run of each level, the
+# project's own checks, then the ECO revision on the base's routed databases.
+# Under make -j the steps run side by side as their inputs allow: the
+# partitions' runs and the ECO lane beside the top's layout, the top's run and
+# the project's checks beside the ECO top's layout. The top's levels check
+# reads the partitions' runs, so each top runs after them.
 SIGNOFF_THREADS ?= 8
+# Threads of the runs that go beside a layout; the ECO top's run, the last,
+# takes SIGNOFF_THREADS.
+SIGNOFF_SIDE_THREADS ?= $(SIGNOFF_THREADS)
 ECO_LEVELS := dwe_lane_eco dwe_top_eco
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) signoff-checks signoff-eco-lane signoff-eco-top
+SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_THREADS_dwe_top_eco := $(SIGNOFF_THREADS)
 
-# Every step goes ahead when an earlier one fails (the ECO levels' runs then
-# fail on what is missing), and the recipe fails at its end if any did.
-signoff: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.final
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) -k scan-shift reset-four-state flat-timing check-targets || status=1; \
-	$(MAKE) eco-layout || status=1; \
-	for level in $(ECO_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+.PHONY: $(SIGNOFF_STEPS)
+
+# Each step writes its exit status to SIGNOFF_STATUS/STEP and goes on, so a
+# failed step stops none of the others (a step that needs what failed then
+# fails on what is missing). The recipe of signoff fails at its end if any
+# step did.
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$@; \
+  { $(1); }; echo $$? > $(SIGNOFF_STATUS)/$@
+
+signoff-dwe_lane: dwe_lane.final dwe_lane.views
+signoff-dwe_setup: dwe_setup.final dwe_setup.views
+signoff-dwe_top: dwe_top.final signoff-dwe_lane signoff-dwe_setup
+signoff-dwe_lane_eco: signoff-eco-lane
+signoff-dwe_top_eco: signoff-eco-top signoff-dwe_lane_eco signoff-dwe_setup
+
+$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
+	$(call signoff_step,signoff run signoff/$*.toml -j $(or $(SIGNOFF_THREADS_$*),$(SIGNOFF_SIDE_THREADS)) --out build/signoff/$*)
+
+signoff-checks: signoff-dwe_lane signoff-dwe_setup signoff-dwe_top
+	$(call signoff_step,$(MAKE) -k scan-shift reset-four-state flat-timing check-targets)
+
+# The ECO top's make looks at the ECO lane again, so it follows the lane's.
+signoff-eco-lane: dwe_lane.final dwe_lane.views
+	$(call signoff_step,$(MAKE) dwe_lane.eco)
+
+signoff-eco-top: signoff-eco-lane dwe_setup.final dwe_setup.views dwe_top.final
+	$(call signoff_step,$(MAKE) dwe_top.eco)
+
+signoff: $(SIGNOFF_STEPS)
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
+	  echo "$$step: exit status $$code"; \
+	  test "$$code" = 0 || status=1; \
 	done; \
 	exit $$status
 

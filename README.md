@@ -165,7 +165,7 @@ Other targets:
 | `make place` | every level placed, with reports and pictures under `build/LEVEL/reports` |
 | `make dwe_lane.views` | the lane's LEF and Liberty views for the top (one corner a session) |
 | `make LEVEL.final` | a level through clock tree, routing, ECO stage, fill and GDS |
-| `make signoff` | every level to GDS, the whole sign-off run of each, the project's own checks, then the ECO revision's layout and the sign-off runs of its lane and top |
+| `make signoff` | every level to GDS, the whole sign-off run of each, the project's own checks, and the ECO revision's layout and the sign-off runs of its lane and top; the steps go side by side as their inputs allow, and the recipe fails at its end if any step failed (on this machine: `make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff`) |
 | `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty, netlist, SPEF per corner, resolved SDC by mode); `make views-sdc-test` shows the SDC check failing on a sourcing SDC |
 | `make scan-shift`, `make reset-four-state` | the scan shift and four-state reset simulations of the final netlists |
 | `make flat-timing`, `make check-targets` | flat timing of the hierarchy, and the targets that `signoff` does not measure |
