@@ -129,6 +129,7 @@ FLOW_LEFS_dwe_top := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/$
 FLOW_GDS_dwe_top := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.gds)
 
 $(FLOW_BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(FLOW_CELL_LEFS) $(FLOW_LEFS_$*) --reference-dir $(@D)
 
