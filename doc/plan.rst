@@ -224,8 +224,10 @@ passed over at a frame start keeps its mark until it takes a footprint, so it
 still clears its tags before its first pixel of the new frame. At the top this
 case does not arise: a frame starts only when the previous one has left the
 block, so every lane has all 4 credits then, and a lane is passed over only
-after it has taken 4 footprints of the frame. The dispatcher does not rely on
-this, and its own testbench starts frames while lane 2 has no credit.
+after it has taken 4 footprints of the frame. After a core reset the turn is
+at lane 0, so the first 16 footprints go to lanes 0 to 3 in turn in both
+revisions, and the ECO bench checks their tile requests. The dispatcher does
+not rely on this, and its own testbench starts frames while lane 2 has no credit.
 
 Latency and reorder budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

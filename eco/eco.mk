@@ -162,10 +162,21 @@ eco-held-lane: $(ECO_HELD_BASE)/obj/Vdwe_held_lane_tb $(ECO_HELD_ECO)/obj/Vdwe_h
 # CHECKS OF THE CHECKS
 # A hunk moved by two lines and a hunk whose context is gone must both stop
 # eco-rtl. The base RTL against the ECO frames must fail on the rounded
-# pixels, and the base dispatcher must fail under the ECO lane rule.
-ECO_SPOILED := $(ECO_BUILD)/spoiled
+# pixels, the base dispatcher must fail under the ECO lane rule, and the top
+# bench must fail on requests when the turn stays on the chosen lane.
+ECO_SPOILED   := $(ECO_BUILD)/spoiled
+ECO_TURN_RTL  := $(ECO_SPOILED)/turn/rtl
+ECO_TURN_TB   := $(ECO_SPOILED)/turn/obj/Vdwe_eco_tb
 
-eco-test: $(ECO_HELD_BASE)/obj/Vdwe_held_lane_tb $(ECO_BUILD)/dispatch_base/obj/Vdwe_dispatch_tb $(ECO_ROOT)/.cases
+$(ECO_TURN_TB): $(ECO_RTL)/.patched $(ECO_BENCH_FILES) $(ECO_MODELS) tb/eco/dwe_eco_tb.sv
+	rm -rf $(ECO_TURN_RTL)
+	mkdir -p $(ECO_SPOILED)/turn
+	cp -r $(ECO_RTL) $(ECO_TURN_RTL)
+	sed -i "s/pointer <= lane + 2'd1;/pointer <= lane;/" $(ECO_TURN_RTL)/dwe_dispatch_select.sv
+	grep -q 'pointer <= lane;' $(ECO_TURN_RTL)/dwe_dispatch_select.sv
+	$(call eco_verilator_build,$(ECO_SPOILED)/turn,dwe_eco_tb,$(patsubst $(ECO_RTL)/%,$(ECO_TURN_RTL)/%,$(ECO_FILES)) $(ECO_MODELS) $(ECO_BENCH_FILES) tb/eco/dwe_eco_tb.sv)
+
+eco-test: $(ECO_HELD_BASE)/obj/Vdwe_held_lane_tb $(ECO_BUILD)/dispatch_base/obj/Vdwe_dispatch_tb $(ECO_TURN_TB) $(ECO_ROOT)/.cases
 	@mkdir -p $(ECO_SPOILED)
 	@sed '3s/^@@ -12,15 +12,24 @@/@@ -14,15 +14,24 @@/' eco/eco_b.patch > $(ECO_SPOILED)/moved.patch
 	@sed 's/^ \(  logic \[1:0\] pointer;\)/ \1 \/\/ turn/' eco/eco_b.patch > $(ECO_SPOILED)/context.patch
@@ -184,6 +195,10 @@ eco-test: $(ECO_HELD_BASE)/obj/Vdwe_held_lane_tb $(ECO_BUILD)/dispatch_base/obj/
 	  > $(ECO_BUILD)/test_lane_rule.log 2>&1; \
 	grep -q 'no footprint sent, although lane' $(ECO_BUILD)/test_lane_rule.log \
 	  || { echo "FAIL eco-test: the base dispatcher passed under the ECO rule"; exit 1; }
-	@echo "PASS eco-test: the spoiled patches stop, and the base RTL fails on the rounding and the lane rule"
+	@cd $(ECO_ROOT) && timeout $(ECO_SECONDS) $(abspath $(ECO_TURN_TB)) +test=misses \
+	  > $(abspath $(ECO_BUILD))/test_turn.log 2>&1; \
+	grep -q 'BENCH FAIL lane 3 frame 0 request 0' $(abspath $(ECO_BUILD))/test_turn.log \
+	  || { echo "FAIL eco-test: the top bench passed with the turn left on the chosen lane"; exit 1; }
+	@echo "PASS eco-test: the spoiled patches stop, the base RTL fails on the rounding and the lane rule, and the turn left on the chosen lane fails on requests"
 
 eco-check: eco-bench eco-dispatch eco-held-lane eco-test

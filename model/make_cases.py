@@ -263,14 +263,14 @@ def gather(case, mesh):
 # Every slot is invalid and idle at a frame start, so a frame that starts with the
 # victim pointer at p sends the slots written here plus p, modulo 8.
 
-def lane_requests(case, footprints):
+def lane_requests(case, footprints, pixels=None):
     lanes = []
     for lane in range(LANES):
         tiles = [None] * TAG_SLOTS
         valid = [False] * TAG_SLOTS
         pointer = 0
         requests = []
-        for fp in footprints[lane::LANES]:
+        for fp in footprints[lane::LANES][:pixels]:
             for probe in model.probes(fp, case.src_w, case.src_h):
                 quad = [(fp.level, x >> 4, y >> 4) for y in (probe.ya, probe.yb) for x in (probe.xa, probe.xb)]
                 pending = set()
@@ -301,9 +301,13 @@ def write_hex(path, words, digits, header=HEADER):
     path.write_text("\n".join(lines) + "\n")
 
 
-# The ECO revision rounds in normalize and may pass over a full lane. Its requests file
-# is the one of a frame in which no lane is passed over, so a bench of that revision
-# reads it for its format only.
+# The ECO revision rounds in normalize and passes over a lane whose queue is
+# full, but never before the lane has taken 4 footprints of the frame. Its
+# requests file holds each lane's requests for its first four pixels alone,
+# which must match in the first frame after a core reset, with lane 0 in turn.
+ECO_LANE_PIXELS = 4
+
+
 def write_case(case, out_root, eco=False):
     mesh = [[(fixed(u), fixed(v)) for u, v in row] for row in case.nodes]
     stats = gather(case, mesh)
@@ -336,7 +340,7 @@ def write_case(case, out_root, eco=False):
         stats.tiles_per_lane,
     ]
 
-    requests = lane_requests(case, stats.footprints)
+    requests = lane_requests(case, stats.footprints, ECO_LANE_PIXELS if eco else None)
     request_words = [len(lane) for lane in requests] + [word for lane in requests for word in lane]
 
     header = HEADER + " --eco" if eco else HEADER

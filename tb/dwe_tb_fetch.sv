@@ -31,6 +31,8 @@ module dwe_tb_fetch (
   int  duplicates = 0;            // repeated beats to send, with wrong texels
   int  stale_left [4];            // next tiles of each lane sent first with a wrong tag and wrong texels
   bit  check_requests = 1;        // request order, slots and tags against the case files
+  bit  first_pixels_only = 0;     // the case lists each lane's first four pixels after a core reset
+  string request_root = "tests/cases/";
 
   // TILE TABLE
   bit          tile_busy [TILES];
@@ -119,11 +121,11 @@ module dwe_tb_fetch (
   task automatic load(int slot, string name);
     int total;
     for (int i = 0; i < 4 + 4 * LANE_REQUESTS; i++) load_buffer[i] = 32'hDEAD_BEEF;
-    $readmemh({"tests/cases/", name, "/requests.hex"}, load_buffer);
+    $readmemh({request_root, name, "/requests.hex"}, load_buffer);
     total = 4;
     for (int lane = 0; lane < 4; lane++) begin
       if (load_buffer[lane] > LANE_REQUESTS) begin
-        $display("BENCH FAIL tests/cases/%s/requests.hex: %0d requests for lane %0d", name, load_buffer[lane], lane);
+        $display("BENCH FAIL %s%s/requests.hex: %0d requests for lane %0d", request_root, name, load_buffer[lane], lane);
         errors++;
         expected_count[slot][lane] = 0;
       end else begin
@@ -135,7 +137,7 @@ module dwe_tb_fetch (
       total += expected_count[slot][lane];
     end
     if (load_buffer[total - 1] === 32'hDEAD_BEEF || load_buffer[total] !== 32'hDEAD_BEEF) begin
-      $display("BENCH FAIL tests/cases/%s/requests.hex does not hold %0d requests", name, total - 4);
+      $display("BENCH FAIL %s%s/requests.hex does not hold %0d requests", request_root, name, total - 4);
       errors++;
     end
   endtask
@@ -156,6 +158,7 @@ module dwe_tb_fetch (
   function automatic void check_request(bit [47:0] request);
     int lane;
     int slot;
+    bit listed;
     bit [31:0] expected;
     bit [2:0] expected_slot;
     lane = request[21:20];
@@ -170,12 +173,11 @@ module dwe_tb_fetch (
       end
     end
     slot = slot_of(lane_frame[lane]);
+    listed = slot >= 0 && lane_index[lane] < expected_count[slot][lane]
+             && !(first_pixels_only && lane_frame[lane] > 0);
     if (slot < 0) begin
       request_error($sformatf("lane %0d: tile request after the last planned frame", lane));
-    end else if (lane_index[lane] >= expected_count[slot][lane]) begin
-      request_error($sformatf("lane %0d frame %0d: request %0d beyond the %0d of the case", lane, lane_frame[lane],
-                              lane_index[lane], expected_count[slot][lane]));
-    end else begin
+    end else if (listed) begin
       expected = expected_request[slot][lane][lane_index[lane]];
       expected_slot = expected[24:22] + lane_offset[lane];
       if (request[18:0] != expected[18:0] || request[24:22] != expected_slot || request[26:25] != lane_tag[lane]) begin
@@ -184,6 +186,9 @@ module dwe_tb_fetch (
                                 request[24:22], request[26:25], expected[18:16], expected[7:0], expected[15:8],
                                 expected_slot, lane_tag[lane]));
       end
+    end else if (!first_pixels_only) begin
+      request_error($sformatf("lane %0d frame %0d: request %0d beyond the %0d of the case", lane, lane_frame[lane],
+                              lane_index[lane], expected_count[slot][lane]));
     end
     lane_index[lane]++;
     lane_pointer[lane] = request[24:22] + 3'd1;
@@ -193,7 +198,13 @@ module dwe_tb_fetch (
   function automatic void check_lane_complete(int lane);
     int slot;
     slot = slot_of(lane_frame[lane]);
-    if (check_requests && slot >= 0 && lane_index[lane] != expected_count[slot][lane]) begin
+    if (!check_requests || slot < 0) return;
+    if (first_pixels_only) begin
+      if (lane_frame[lane] == 0 && lane_index[lane] < expected_count[slot][lane]) begin
+        request_error($sformatf("lane %0d frame 0: %0d tile requests, expected at least %0d", lane,
+                                lane_index[lane], expected_count[slot][lane]));
+      end
+    end else if (lane_index[lane] != expected_count[slot][lane]) begin
       request_error($sformatf("lane %0d frame %0d: %0d tile requests, expected %0d", lane, lane_frame[lane],
                               lane_index[lane], expected_count[slot][lane]));
     end

@@ -5,11 +5,12 @@ module dwe_eco_tb;
   dwe_tb u_bench ();
 
   // The ECO dispatcher passes over a full lane, so which lane requests which
-  // tile depends on timing. The request check against the case files is off,
-  // and every other check of the bench stands.
+  // tile depends on timing, except in the first 16 footprints after a core
+  // reset. The ECO case folders list the requests of those footprints alone.
   initial begin
     #1;
-    u_bench.u_fetch.check_requests = 1'b0;
+    u_bench.u_fetch.first_pixels_only = 1'b1;
+    u_bench.u_fetch.request_root = u_bench.u_sink.pixel_root;
   end
 
 endmodule

@@ -39,8 +39,7 @@ equivalence proved against the patched RTL and the disturbance within 300
 cells (lane 69 added, top 252 added, none moved). Open: the ECO revision has
 not yet been built by one `make signoff` from a clean checkout (C1's ECO half
 began at the end of the session and was stopped), so release 1.0 is not
-marked; and the ECO top's mutant survivor 28 has no test yet
-(`tb/README.rst`). The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL
+marked. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL
 freeze).
 
 - Lane (run L10): routed with no marker, whole `signoff run --record`
@@ -139,7 +138,7 @@ report lines are in `runs/excerpts/`.
 
 `signoff/pending` is empty: no check of either revision is open. What is
 open is listed under Status: the ECO revision's half of a clean
-`make signoff`, release 1.0 and the ECO top's survivor 28.
+`make signoff` and release 1.0.
 
 ## Using it
 
