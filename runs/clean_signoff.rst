@@ -1,5 +1,277 @@
-Clean-checkout sign-off run (C1)
-================================
+Clean-checkout sign-off runs
+============================
+
+C2, the release run
+-------------------
+
+C2 is ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
+signoff`` in a fresh clone of commit ``185073d`` with an empty build folder,
+on this machine (15 cores, 47 GB). It ran as one make invocation from 11:26
+to 16:03 UTC (4 h 37 min) and exited 0, with nothing else heavy on the
+machine. The recipe built both revisions: the three base levels from the
+RTL, the ECO lane (ECO A) on the new lane's routed database, the ECO top
+(ECO B) on the new top's routed database, the five whole sign-off runs and
+the project's checks. Since ``9ca789c`` the recipe's steps go side by side as
+their inputs allow. The partitions' sign-off runs and the ECO lane ran
+beside the top's layout, and the top's sign-off run and the project's checks
+beside the ECO top's layout. In C1 they had run one after the other.
+
+Results
+~~~~~~~
+
+All five sign-off runs give **SIGNOFF PASS**, and every step of the recipe
+exited 0 (``runs/excerpts/signoff_C2.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - checks
+     - setup (SS), hold (FF)
+     - IR drop
+     - ECO disturbance
+     - same figures as
+   * - ``dwe_lane``
+     - 27 passed
+     - +27.6 ps, +6.3 ps
+     - 0.31%
+     - 
+     - L10
+   * - ``dwe_setup``
+     - 27 passed
+     - +24.5 ps, +3.9 ps
+     - 0.38%
+     - 
+     - S8
+   * - ``dwe_top``
+     - 29 passed
+     - +11.8 ps, +6.2 ps
+     - 2.19%
+     - 
+     - T14
+   * - ``dwe_lane_eco``
+     - 29 passed
+     - +27.8 ps, +6.6 ps
+     - 0.31%
+     - 69 added, 0 moved, 1 removed
+     - EA4
+   * - ``dwe_top_eco``
+     - 30 passed
+     - +12.0 ps, +6.3 ps
+     - 2.19%
+     - 252 added, 0 moved, 164 removed, 1 resized
+     - EB4
+
+Every figure that ``runs/signoff.csv`` holds for the five levels (slacks,
+areas, cell counts, wire length, power, bench figures) was compared with
+C2's ``report.json``, and all agree to the digits recorded there. The
+routes repeat the recorded runs marker for marker. The top went 9,342,
+2,140, 1,668, 72, 6, 5, 4, 4 in its detailed route and ended each ECO round
+with none, as T14 and C1 did. The ECO top's functional route met DRT-1231 at
+the same frozen scan pin as EB4, and its second attempt went 1,869, 1,038,
+1,005, 506 and then 504 to the last pass. Round 2 went 1,065, 69, 47, 5, 5, 0.
+The project's checks all pass: scan shift (lane 2, setup 2, top 12 chains),
+the four-state reset (5, 3 and 6 control outputs known), flat timing in both
+modes (+11.8 ps setup at SS, +3.9 ps hold at FF) and ``make check-targets``.
+
+The ECO top's mutant run in C2 is that of ``185073d``, whose bench does not
+yet check the tile requests after a core reset, so mutant 28 survives there
+(29 of 30, 96.7%, above the limit). The check came in ``d8466f8``. Its own
+runs are in ``runs/excerpts/mutants_eco_top_28.txt``: 30 of 30 in the whole
+draw and sign-off's gate-level runs 22 of 22 on EB4's netlist.
+
+Stage times of C2
+~~~~~~~~~~~~~~~~~
+
+Wall times from the stage time files. Lane and setup ran side by side, and
+the ECO lane beside the top. Synthesis and the sign-off runs are not in the
+table. The ECO top's functional ECO (``5_3_eco_f.odb``) includes its second
+route attempt after DRT-1231.
+
+.. list-table:: Stage wall times, seconds (scripts/stage_times.py)
+   :header-rows: 1
+
+   * - level
+     - stage
+     - seconds
+   * - dwe_lane
+     - 2_floorplan.odb
+     - 7
+   * - dwe_lane
+     - 3_1_global.odb
+     - 111
+   * - dwe_lane
+     - 3_place.odb
+     - 68
+   * - dwe_lane
+     - 4_clock.odb
+     - 329
+   * - dwe_lane
+     - 5_1_global.odb
+     - 95
+   * - dwe_lane
+     - 5_2_route.odb
+     - 1,003
+   * - dwe_lane
+     - 5_3_eco_input.spef
+     - 7
+   * - dwe_lane
+     - 5_3_eco.odb
+     - 862
+   * - dwe_lane
+     - 6_final.odb
+     - 19
+   * - dwe_lane
+     - 6_final.png
+     - 4
+   * - dwe_lane
+     - 6_final.gds
+     - 6
+   * - dwe_lane
+     - dwe_lane_typical.lib
+     - 17
+   * - dwe_lane
+     - dwe_lane.lef
+     - 20
+   * - dwe_lane
+     - dwe_lane_fast.lib
+     - 16
+   * - dwe_lane
+     - sum of the stages
+     - 2,564
+   * - dwe_setup
+     - 2_floorplan.odb
+     - 8
+   * - dwe_setup
+     - 3_1_global.odb
+     - 109
+   * - dwe_setup
+     - 3_place.odb
+     - 79
+   * - dwe_setup
+     - 4_clock.odb
+     - 291
+   * - dwe_setup
+     - 5_1_global.odb
+     - 191
+   * - dwe_setup
+     - 5_2_route.odb
+     - 1,540
+   * - dwe_setup
+     - 5_3_eco_input.spef
+     - 9
+   * - dwe_setup
+     - 5_3_eco.odb
+     - 1,361
+   * - dwe_setup
+     - 6_final.odb
+     - 25
+   * - dwe_setup
+     - 6_final.png
+     - 3
+   * - dwe_setup
+     - 6_final.gds
+     - 6
+   * - dwe_setup
+     - dwe_setup.lef
+     - 20
+   * - dwe_setup
+     - dwe_setup_typical.lib
+     - 19
+   * - dwe_setup
+     - dwe_setup_fast.lib
+     - 21
+   * - dwe_setup
+     - sum of the stages
+     - 3,682
+   * - dwe_top
+     - 2_floorplan.odb
+     - 7
+   * - dwe_top
+     - 3_1_global.odb
+     - 121
+   * - dwe_top
+     - 3_place.odb
+     - 135
+   * - dwe_top
+     - 4_clock.odb
+     - 255
+   * - dwe_top
+     - 5_1_global.odb
+     - 479
+   * - dwe_top
+     - 5_2_route.odb
+     - 1,601
+   * - dwe_top
+     - 5_3_eco_input.spef
+     - 7
+   * - dwe_top
+     - 5_3_eco_1.odb
+     - 1,785
+   * - dwe_top
+     - 5_3_eco_2.odb
+     - 1,341
+   * - dwe_top
+     - 5_3_eco.odb
+     - 1,458
+   * - dwe_top
+     - 6_final.odb
+     - 43
+   * - dwe_top
+     - 6_final.png
+     - 15
+   * - dwe_top
+     - 6_final.gds
+     - 21
+   * - dwe_top
+     - sum of the stages
+     - 7,268
+   * - eco/dwe_lane
+     - 5_3_eco.odb
+     - 1,546
+   * - eco/dwe_lane
+     - 6_final.def
+     - 20
+   * - eco/dwe_lane
+     - 6_final.gds
+     - 6
+   * - eco/dwe_lane
+     - 6_final.png
+     - 4
+   * - eco/dwe_lane
+     - dwe_lane.lef
+     - 17
+   * - eco/dwe_lane
+     - dwe_lane_typical.lib
+     - 14
+   * - eco/dwe_lane
+     - dwe_lane_fast.lib
+     - 15
+   * - eco/dwe_lane
+     - sum of the stages
+     - 1,622
+   * - eco/dwe_top
+     - 5_3_eco_f.odb
+     - 2,540
+   * - eco/dwe_top
+     - 5_3_eco.odb
+     - 1,362
+   * - eco/dwe_top
+     - 6_final.def
+     - 38
+   * - eco/dwe_top
+     - 6_final.png
+     - 18
+   * - eco/dwe_top
+     - 6_final.gds
+     - 22
+   * - eco/dwe_top
+     - sum of the stages
+     - 3,981
+
+C1
+--
+
 
 C1 is ``make -j2 ROUTE_THREADS=12 SIGNOFF_THREADS=12 signoff`` in a fresh
 clone of commit ``251a893`` with an empty build folder, on this machine (15
@@ -21,8 +293,8 @@ The top's routes repeat T14's: the detailed route went 9,342, 2,140,
 1,668, 72, 6, 5, 4, 4 markers and the first ECO round 9,245, 1,981, 1,806,
 64, 8, 4, 4, 0, as in T14, with the same slacks after each round.
 
-Results
--------
+Results of C1
+~~~~~~~~~~~~~
 
 The three whole sign-off runs of ``make signoff`` give **SIGNOFF PASS** at
 ``dwe_lane`` (27 checks), ``dwe_setup`` (27) and ``dwe_top`` (29), with
@@ -48,8 +320,8 @@ ECO round to the end of the project's checks, of which the three sign-off
 runs took about 50 minutes (one after the other, beside the ECO top's
 sign-off run in the working build).
 
-Stage times
------------
+Stage times of C1
+~~~~~~~~~~~~~~~~~
 
 Wall times of the flow stages in C1, from the stage time files; lane and
 setup ran side by side, with other runs on the machine for most of the run.

@@ -471,4 +471,14 @@ row says so).
      - 0
      - the top's routes repeat T14's marker for marker
      - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C1.txt``
+   * - C2
+     - both revisions, every level
+     - ``make signoff`` in a clean clone of ``185073d`` (12 router and sign-off threads, 4 for the runs beside a layout), one invocation, 4 h 37 min
+     - whole sign-off runs **SIGNOFF PASS** at ``dwe_lane``, ``dwe_setup``, ``dwe_top``, ``dwe_lane_eco``, ``dwe_top_eco``; scan shift, four-state reset, flat timing, check-targets pass
+     - +27.6, +24.5, +11.8, +27.8, +12.0 (sign-off)
+     - 0
+     - +6.3, +3.9, +6.2, +6.6, +6.3 (sign-off)
+     - 0
+     - every level's routes repeat L10, S8, T14, EA4 and EB4; ECO disturbance 69 and 252 added, 0 moved
+     - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C2.txt``; release 1.0
 

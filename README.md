@@ -24,22 +24,30 @@ The base design is signed off at every level: `dwe_lane` (run L10),
 `dwe_setup` (S8) and `dwe_top` (T14) each give `SIGNOFF PASS` in a whole
 recorded run, and the project's own checks pass on them (scan shift through
 every chain, the four-state reset, flat timing across the hierarchy and
-`make check-targets`); `signoff/pending` is empty. One `make signoff` from a
-clean checkout of `251a893` (run C1, `runs/clean_signoff.rst`) rebuilt the
-three levels from the RTL, repeated T14's routes marker for marker, and gave
-`SIGNOFF PASS` at `dwe_lane`, `dwe_setup` and `dwe_top`; it was stopped once
-by the kernel for lack of memory and resumed in the same checkout (see
-there). The project's checks that the recipe runs next passed in it as well
-(scan shift, four-state reset, flat timing, check-targets;
-`runs/excerpts/signoff_C1.txt`).
+`make check-targets`); `signoff/pending` is empty.
+
+**Release 1.0.** One `make signoff` from a clean checkout of `185073d` (run
+C2, `runs/clean_signoff.rst`) built both revisions from the RTL in a single
+invocation of 4 h 37 min and gave `SIGNOFF PASS` at all five levels
+(`dwe_lane`, `dwe_setup`, `dwe_top`, `dwe_lane_eco`, `dwe_top_eco`), with
+the project's checks passing (`runs/excerpts/signoff_C2.txt`). Its results
+were compared with this README and with `runs/signoff.csv`. Every recorded
+figure was repeated, and so were the routers' marker counts of L10, S8,
+T14, EA4 and EB4. Release 1.0 takes its figures from commit `185073d`. The
+commits after it add the ECO bench's request check after a core reset (ECO
+top survivor 28), with its case files, the case generator's option and a
+make test, and change the documents and run records. No file of the RTL,
+the ECO patches, the flow, the constraints or the sign-off configurations
+changed. The ECO top's bench, coverage, mutants and gate-level runs were
+repeated on the new bench (`runs/excerpts/mutants_eco_top_28.txt`). The ECO
+lane's bench passed on it as well (14 of 14), and its mutant run was not
+repeated.
 
 The ECO revision is signed off at both levels it changes: the ECO A lane
 (EA4) and the ECO B top (EB4) each give `SIGNOFF PASS`, with the
 equivalence proved against the patched RTL and the disturbance within 300
-cells (lane 69 added, top 252 added, none moved). Open: the ECO revision has
-not yet been built by one `make signoff` from a clean checkout (C1's ECO half
-began at the end of the session and was stopped), so release 1.0 is not
-marked. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL
+cells (lane 69 added, top 252 added, none moved), and C2 repeated both from
+a clean checkout. The RTL is frozen at commit `016c88c` (`doc/plan.rst`, RTL
 freeze).
 
 - Lane (run L10): routed with no marker, whole `signoff run --record`
@@ -98,7 +106,8 @@ The lane's figures come from L10, setup's from S8, the ECO lane's from EA3
 and EA4, the ECO top's from EB4 (commit `ff375c3`) and the top's from T14
 (commit `060497f`), with flat timing and
 check-targets on those three runs; the function figures come from the
-sign-off runs' benches. Sign-off figures are in `runs/signoff.csv`; key
+sign-off runs' benches. C2 (commit `185073d`) gave every one of these
+figures again from a clean checkout. Sign-off figures are in `runs/signoff.csv`; key
 report lines are in `runs/excerpts/`.
 
 | target | limit | measured | run |
@@ -108,6 +117,7 @@ report lines are in `runs/excerpts/`.
 | 4:1 probes | 3960 per kcycle | 4000 | sign-off bench, every level |
 | lane hit latency, input register to accumulator | 12 cycles (budget 9) | 9, asserted in the lane | bench, every run |
 | mutants, lane / setup / top | 26 of 30, 14 of 20 control | 30 and 18, 28 and 18, 30 and 16 | `signoff --only mutants` |
+| mutants, ECO top | 26 of 30, 14 of 20 control | 30 (1 proved equivalent) and 16 | `signoff --only mutants` on `d8466f8`'s bench (29 in C2, before it) |
 | RTL lines and branches reached by the bench | 90% each | 100% at every level, no exclusion | `signoff --only coverage` |
 | lane cells (synthesized) | 48,000 x 1.5 | 27,152 (plan 24,000) | L10 sign-off |
 | setup cells (synthesized) | 44,000 x 1.5 | 34,561 (plan 22,000) | S8 sign-off |
@@ -134,11 +144,10 @@ report lines are in `runs/excerpts/`.
 | ECO disturbance, lane master | 300 cells added or moved | 69 added, 0 moved (ECO A) | EA3, `scripts/eco_disturbance.tcl` |
 | ECO disturbance, top | 300 cells added or moved | 252 added, 0 moved, 164 removed, 1 resized (ECO B) | EB4, `scripts/eco_disturbance.tcl` and sign-off's `[frozen]` table |
 | ECO top setup and hold slack, extracted | 0 | +12.0 ps (SS), +6.3 ps (FF) | EB4 sign-off |
-| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS (again from a clean checkout in C1), ECO lane PASS, ECO top PASS | L10, S8, T14, C1, EA4, EB4 |
+| sign-off verdict | `SIGNOFF PASS` | lane PASS, setup PASS, top PASS, ECO lane PASS, ECO top PASS, all five again in one `make signoff` from a clean checkout | L10, S8, T14, EA4, EB4; C2 (`185073d`) |
 
-`signoff/pending` is empty: no check of either revision is open. What is
-open is listed under Status: the ECO revision's half of a clean
-`make signoff` and release 1.0.
+`signoff/pending` is empty: no check of either revision is open, and
+release 1.0 is marked (Status).
 
 ## Using it
 
