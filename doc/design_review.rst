@@ -23,7 +23,7 @@ First review
      - A 20 um spine has 730 horizontal tracks on M4 and M6, 438 wires at 60%, against about 800 wires (fill 257, four footprint buses, results, requests, configuration).
      - serious
      - The fill bus is a registered feedthrough through the lanes, LANE0 fed over setup on M6. Footprints share two buses with per-lane valids. About 500 wires remain, for a spine of about 23 um that holds the dispatcher, credits, reorder buffer and arbiter.
-     - bus count in the plan; top-level global route with zero overflow (not yet run)
+     - bus count in the plan; top-level global route with zero overflow (T13, T14, C2)
    * - R2
      - ``J = [[2.5, 1.5], [1.5, 2.5]]`` is 4:1 at 45 degrees, but its columns are equal, so column lengths give N = 1.
      - serious
@@ -68,12 +68,12 @@ First review
      - Bumps fed at one point each drop 2.7 to 3.4% at the top alone.
      - moderate
      - Each bump's 16 um pad feeds the M9 straps. The split is 2.5% at the top and 0.5% in each partition.
-     - ``signoff`` check ir at each level (not yet run)
+     - ``signoff`` check ir at each level (lane 0.31%, setup 0.38%, top 2.19% in L10, S8, T14 and C2)
    * - R11
      - ECO A adds about 195 ps to the normalize stage, so a stage closed with 80 ps fails.
      - moderate
      - The normalize stage is the accumulator register, a shift and the result register, and keeps at least 200 ps of slack with free sites beside it.
-     - lane timing report of the normalize stage; the ECO A run (not yet run)
+     - lane timing report of the normalize stage (``make eco-margins-dwe_lane`` on L10, 750.4 ps); the ECO A runs EA3, EA4 and C2 (SIGNOFF PASS)
 
 Second review
 -------------
@@ -166,7 +166,7 @@ N = 1 and N = 4).
      - The plan gave the fill bus no route to LANE0, which stands beside setup above the spine, and 257 more wires do not fit the spine (650 wires need 29.7 um).
      - serious
      - Already in the floorplan of the first pass: LANE0 is fed over setup on M6, which setup leaves free. The plan now states the route and its room (about 27.5 um of setup's height at 60% of M6).
-     - top global route with zero overflow (not yet run on the new outline); run T5 routed it on the first outline
+     - top global route with zero overflow on the new outline (T13, T14, C2); run T5 routed it on the first outline
    * - R17
      - At a frame start 16 requests can be made in about 4 cycles, and a ready across two spine stages would come 2 to 3 cycles late, so a full west stage would drop requests.
      - serious
@@ -181,7 +181,7 @@ N = 1 and N = 4).
      - The spine count left out configuration and status between TOP-E and setup or TOP-W, the clock trunk and the top's scan chains.
      - minor
      - About 60 wires added: 453 wires need 20.7 um of the 23.2 um spine.
-     - bus count in the plan; top global route (not yet run on the new outline)
+     - bus count in the plan; top global route with zero overflow on the new outline (T13, T14, C2)
    * - R20
      - The tag lifetime table assumed idle lanes; with a fully loaded lane at N = 4 the queue wait makes it 28 to 29 cycles, and 31 to 32 at a 12-cycle lane.
      - minor
@@ -216,7 +216,7 @@ N = 1 and N = 4).
      - The clock trunk text still gave the first outline's distances (lane1 and setup pins 14 um apart).
      - minor
      - Marked as the first outline's figures, to be measured again.
-     - the top's clock tree run on the new outline (not yet run)
+     - the top's clock tree on the new outline (T14 and C2, clock-pin slew 49.2 ps and port-register skew 31.7 ps)
    * - R27
      - The Size section counted two roots and two divides; setup has three of each.
      - minor

@@ -8,10 +8,10 @@ base and the ECO revision, with the same outline, pins and registers. The
 ports and registers are specified in the interface document, and the
 floorplan and clocking in the plan.
 
-Only the lane has a final database so far, signed off in run L9, with its
-ECO revision from run EA2. Setup and the top have not yet been built to
-their final databases at the frozen RTL, so every figure of theirs below is
-marked as not yet measured.
+Both revisions are signed off at every level. The figures below are those
+of release 1.0, run C2 of commit ``185073d``, which built both revisions
+from a clean checkout and repeated the figures of L10, S8 and T14 and, for
+the ECO revision, of EA4 and EB4.
 
 Clocks
 ------
@@ -46,9 +46,24 @@ and hold also at FF.
 
 The block builds its own clock trunk from the ``clk`` pin to the partitions
 and balances its own registers against them, so the SoC only has to deliver
-``clk`` to the pin. In L9 the lane's registers have a mean insertion delay
-of 235.0 ps and a skew of 54.2 ps, as the targets check reads sign-off. The
-top's insertion delay at the outline at freeze is not yet measured.
+``clk`` to the pin. The targets check reads these insertion delays and
+skews from sign-off in C2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - mean insertion delay from the pin
+     - skew
+   * - ``dwe_lane``, from its own clock pin
+     - 235.0 ps
+     - 54.2 ps
+   * - ``dwe_setup``, from its own clock pin
+     - 247.6 ps
+     - 68.5 ps
+   * - ``dwe_top``'s own registers, from ``clk``
+     - 535.1 ps
+     - 152.8 ps
 
 Resets
 ------
@@ -148,16 +163,18 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
      - west, at the spine, M4
      - ``rst_n`` bounded to one core period
 
-The top's port timing against these budgets is not yet measured at the
-outline at freeze. Its last whole sign-off run (T5, on the first outline)
-failed on slack, and its port registers stood 57.5 ps from the mean arrival
-there, against a limit of 47.2 ps.
+In C2 every path of the top, the port paths with these budgets included,
+meets setup with +11.8 ps at SS and hold with +6.2 ps at FF, and its port
+registers stand within 31.7 ps of the mean arrival (limit 47.1 ps). The
+ECO revision's top meets +12.0 ps and +6.3 ps.
 
 Each partition port has 45% of the period (424 ps) outside it, in both
-directions. In L9 every lane path, the port paths with that budget
-included, meets setup with +27.6 ps at SS and hold with +6.3 ps at FF, and
-the port registers stand within 28.1 ps of the mean arrival. Setup's port
-timing is not yet measured.
+directions. With that budget included, every lane path meets setup with
++27.6 ps at SS and hold with +6.3 ps at FF, and the lane's port registers
+stand within 28.1 ps of the mean arrival. Setup meets +24.5 ps and +3.9 ps,
+with its port registers within 22.0 ps. Flat timing of the three levels'
+sign-off netlists and parasitics meets +11.8 ps at SS and +3.9 ps at FF,
+and the worst path through a partition pin has +4.6 ps of hold.
 
 Floorplan and pins
 ------------------
@@ -199,13 +216,13 @@ as 2.5% at the top and 0.5% in each partition.
      - measured
    * - ``dwe_lane``
      - 0.5%
-     - 0.31% at 25.2 mW (L9)
+     - 0.31% at 25.2 mW
    * - ``dwe_setup``
      - 0.5%
-     - not yet measured
+     - 0.38% at 28.2 mW
    * - ``dwe_top``
      - 2.5%
-     - not yet measured at the outline at freeze
+     - 2.19% at 133.4 mW, and 2.57% summed with a partition's
 
 Revisions
 ---------
@@ -234,8 +251,9 @@ floorplan and the abstracts' pins do not change.
      - as specified
      - the same
 
-ECO A added 69 cells to the lane master and moved none (EA2). Setup is the
-same in both revisions. ECO B has not yet been applied to a final top.
+ECO A added 69 cells to the lane master and moved none. ECO B added 252
+cells to the top, removed 164, resized one and moved none. Setup is the
+same in both revisions.
 
 Views
 -----
@@ -283,6 +301,6 @@ netlist. ``make views-sdc-test`` shows both refusals on bad inputs.
 The SRAM macros have no layout of their own in the kit, so their cells in
 the GDS are empty.
 
-So far the lane's views of both revisions have been built and checked, from
-L9 and from the ECO lane of EA2. Setup's and the top's views have not been
-built, since neither has a final database yet.
+``make views`` has built both revisions' views, the base from L10, S8 and
+T14 and the ECO revision from EA4, S8 and EB4, and every resolved SDC read
+back alone.
