@@ -302,5 +302,5 @@ The SRAM macros have no layout of their own in the kit, so their cells in
 the GDS are empty.
 
 ``make views`` has built both revisions' views, the base from L10, S8 and
-T14 and the ECO revision from EA4, S8 and EB4, and every resolved SDC read
-back alone.
+T14 and the ECO revision from EA4, S8 and EB4, and again from release 1.0's
+clean checkout (C2). Every resolved SDC read back alone.

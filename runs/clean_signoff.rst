@@ -74,6 +74,10 @@ The project's checks all pass: scan shift (lane 2, setup 2, top 12 chains),
 the four-state reset (5, 3 and 6 control outputs known), flat timing in both
 modes (+11.8 ps setup at SS, +3.9 ps hold at FF) and ``make check-targets``.
 
+``make -j3 views`` then built both revisions' hand-off views in the same
+checkout, 33 files each, and every resolved SDC read back alone
+(``runs/excerpts/views_C2.txt``).
+
 The ECO top's mutant run in C2 is that of ``185073d``, whose bench does not
 yet check the tile requests after a core reset, so mutant 28 survives there
 (29 of 30, 96.7%, above the limit). The check came in ``d8466f8``. Its own

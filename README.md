@@ -99,7 +99,9 @@ freeze).
   out resolved and read back alone. Its base half (`make views-base`) ran on
   L10, S8 and T14, and its ECO half (`make views-eco`) on EA4, S8 and EB4;
   every resolved SDC read back alone (`runs/excerpts/views_base_T14.txt`,
-  `runs/excerpts/views_eco_EB4.txt`).
+  `runs/excerpts/views_eco_EB4.txt`). `make views` built both revisions
+  again in C2's clean checkout after its `make signoff`, 33 files each
+  (`runs/excerpts/views_C2.txt`).
   `doc/integration.rst` holds the integration notes.
 
 The lane's figures come from L10, setup's from S8, the ECO lane's from EA3
