@@ -1,6 +1,71 @@
 Clean-checkout sign-off runs
 ============================
 
+C3, the release check of 1.0 (failed)
+-------------------------------------
+
+C3 is C2's command, ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12
+SIGNOFF_SIDE_THREADS=4 signoff``, in a fresh clone of ``5ec79cb`` with an empty
+build folder, run as a new user would from 16:45 to 21:42 UTC (4 h 57 min). It
+exited 2. Its log is not kept on this machine, so the lines below are those
+that the release check reported.
+
+All five sign-off runs gave **SIGNOFF PASS** with C2's figures (setup and hold
++27.6/+6.3, +24.5/+3.9, +11.8/+6.2, +27.8/+6.6 and +12.0/+6.3 ps; IR 0.31,
+0.38 and 2.19%; power 25.21, 28.17 and 133.39 mW; ECO A 69 cells added and
+ECO B 252, none moved). Flat timing and check-targets passed. The step
+``signoff-checks`` failed, because scan shift and the four-state reset failed
+at all three levels before simulating anything.
+
+Cause
+~~~~~
+
+Under the parent's ``-j3`` the sub-make of ``signoff-checks`` started
+``scan-shift-dwe_lane`` and ``reset-four-state-dwe_lane`` side by side. Each
+built the cell models ``build/gate_sim/cells/asap7_cells.v`` itself, in
+``gate_sim_cells``, whenever the file was missing or older than the script.
+One deleted the Yosys output ``asap7_cells.v.liberty`` while the other read
+it, and the model file was left empty with a current date, so the other four
+jobs took it as up to date::
+
+  couldn't open "build/gate_sim/cells/asap7_cells.v.liberty"
+  %Error-MODMISSING: build/dwe_setup/6_final.v:42914:2: Cannot find file containing module: 'INVx1_ASAP7_75t_R'
+  reset_four_state_tb.sv:99: syntax error
+
+``.NOTPARALLEL`` with prerequisites (GNU make 4.4) orders only the levels of
+one check, not the two checks against each other. C2 passed because its first
+job happened to finish the models before the second started. Run one after
+the other on C3's build (``make -k scan-shift reset-four-state``), all six
+checks passed with C2's figures.
+
+Fix
+~~~
+
+- The models are one make target, ``gate-sim-cells``, which every gate-level
+  check and its spoiled-input test depend on, so one make builds them once
+  before any check starts.
+- ``scripts/gate_sim_cells.tcl`` writes them under a temporary name and
+  renames the finished file.
+- They are written again when the generator's content changes (a stamp of
+  ``scripts/gate_sim.tcl`` and ``scripts/gate_sim_cells.tcl``), or when the
+  file is missing, empty or lacks the inverter model. Its date decides nothing.
+- The checks only read the models (``-cells``), and refuse a missing or empty
+  file.
+- ``make gate-sim-cells-test`` puts an empty model file with a current date
+  and the right inputs in place. The four-state reset must refuse it, and the
+  target must write it again.
+
+With the models removed, ``make -j3 -k scan-shift reset-four-state`` on the
+working build's release-1.0 netlists (L10, S8, T14) started scan shift and the
+four-state reset of the lane together, and all six checks passed with C2's
+figures in 3 min 52 s (``runs/excerpts/checks_parallel.txt``)::
+
+  cell models written to build/gate_sim/cells/asap7_cells.v
+  PASS reset_four_state dwe_lane: 5 control outputs known after reset (6 s)
+  PASS scan_shift dwe_lane: 2 chains (42 s, 3576 cycles)
+  PASS scan_shift dwe_top: 12 chains (186 s, 11658 cycles)
+
+
 C2, the release run
 -------------------
 

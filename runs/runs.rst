@@ -481,4 +481,14 @@ row says so).
      - 0
      - every level's routes repeat L10, S8, T14, EA4 and EB4; ECO disturbance 69 and 252 added, 0 moved
      - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C2.txt``; release 1.0
+   * - C3
+     - both revisions, every level
+     - release check of 1.0: C2's ``make signoff`` in a clean clone of ``5ec79cb``, 4 h 57 min
+     - **failed** (exit 2): the five sign-off runs **SIGNOFF PASS** with C2's figures; scan shift and four-state reset failed at every level on cell models that two checks wrote at once
+     - +27.6, +24.5, +11.8, +27.8, +12.0 (sign-off)
+     - 0
+     - +6.3, +3.9, +6.2, +6.6, +6.3 (sign-off)
+     - 0
+     - as C2
+     - ``runs/clean_signoff.rst`` (cause and fix: one ``gate-sim-cells`` target; ``runs/excerpts/checks_parallel.txt``)
 

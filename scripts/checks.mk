@@ -6,6 +6,7 @@ CHECK_LEVELS   := dwe_lane dwe_setup dwe_top
 CHECK_BUILD    ?= build
 CHECK_WORK     ?= $(CHECK_BUILD)/gate_sim
 SCAN_SIMULATOR ?= verilator
+CHECK_CELLS    := $(CHECK_WORK)/cells/asap7_cells.v
 
 GATE_NETLIST_dwe_lane  ?= $(CHECK_BUILD)/dwe_lane/6_final.v
 GATE_NETLIST_dwe_setup ?= $(CHECK_BUILD)/dwe_setup/6_final.v
@@ -21,7 +22,33 @@ SCAN_SHIFT_LEVELS := $(addprefix scan-shift-,$(CHECK_LEVELS))
 RESET_LEVELS      := $(addprefix reset-four-state-,$(CHECK_LEVELS))
 
 .PHONY: scan-shift reset-four-state scan-shift-test reset-four-state-test $(SCAN_SHIFT_LEVELS) \
-  $(RESET_LEVELS)
+  $(RESET_LEVELS) gate-sim-cells gate-sim-cells-test
+
+# CELL MODELS
+# One target writes the models that every gate-level check reads. It runs
+# once a make, before any check, and writes them again when the generator
+# changed or the file is empty or cut short.
+$(eval $(call stamp,$(CHECK_WORK)/cells/inputs.sha256,scripts/gate_sim.tcl scripts/gate_sim_cells.tcl))
+
+gate-sim-cells: $(CHECK_WORK)/cells/inputs.sha256
+	tclsh scripts/gate_sim_cells.tcl $(CHECK_CELLS) $<
+
+# An empty model file with a current date and the right inputs, as a killed
+# run leaves it. The checks must refuse it and the target must write it again.
+CELLS_TEST := $(CHECK_WORK)/cells_test
+
+gate-sim-cells-test: $(CHECK_WORK)/cells/inputs.sha256
+	rm -rf $(CELLS_TEST)
+	mkdir -p $(CELLS_TEST)
+	cp $< $(CELLS_TEST)/asap7_cells.v.inputs
+	touch $(CELLS_TEST)/asap7_cells.v
+	! tclsh scripts/reset_four_state.tcl dwe_lane -cells $(CELLS_TEST)/asap7_cells.v \
+	  -work $(CELLS_TEST)/reset > $(CELLS_TEST)/empty.log 2>&1
+	grep -q 'asap7_cells.v is missing or empty' $(CELLS_TEST)/empty.log
+	tclsh scripts/gate_sim_cells.tcl $(CELLS_TEST)/asap7_cells.v $< | tee $(CELLS_TEST)/write.log
+	grep -q '^cell models written' $(CELLS_TEST)/write.log
+	grep -q '^module INVx1_ASAP7_75t_R' $(CELLS_TEST)/asap7_cells.v
+	@echo "PASS gate-sim-cells-test: the empty models were refused and written again"
 
 # Verilator builds on 4 threads, so the levels run one after the other.
 .NOTPARALLEL: scan-shift reset-four-state scan-shift-test reset-four-state-test
@@ -29,8 +56,8 @@ RESET_LEVELS      := $(addprefix reset-four-state-,$(CHECK_LEVELS))
 # SCAN SHIFT
 scan-shift: $(SCAN_SHIFT_LEVELS)
 
-$(SCAN_SHIFT_LEVELS): scan-shift-%:
-	tclsh scripts/scan_shift.tcl $* $(GATE_NETLISTS) $(SCAN_CHAINS) -simulator $(SCAN_SIMULATOR) \
+$(SCAN_SHIFT_LEVELS): scan-shift-%: gate-sim-cells
+	tclsh scripts/scan_shift.tcl $* $(GATE_NETLISTS) $(SCAN_CHAINS) -simulator $(SCAN_SIMULATOR) -cells $(CHECK_CELLS) \
 	  -work $(CHECK_WORK)/scan_shift/$*
 
 # Three spoiled lanes: flops 100 and 300 of chain 0 trade SI, flop 500 of
@@ -38,7 +65,7 @@ $(SCAN_SHIFT_LEVELS): scan-shift-%:
 # Each run must fail, the first two on their own chain alone.
 SCAN_TEST := $(CHECK_WORK)/scan_shift_test
 
-scan-shift-test:
+scan-shift-test: gate-sim-cells
 	mkdir -p $(SCAN_TEST)
 	for mode in swap tie gate; do \
 	  tclsh tests/cases/scan_shift_broken_chain.tcl $$mode $(GATE_NETLIST_dwe_lane) \
@@ -46,7 +73,7 @@ scan-shift-test:
 	done
 	for mode in swap tie gate; do \
 	  tclsh scripts/scan_shift.tcl dwe_lane -netlist dwe_lane=$(SCAN_TEST)/$$mode.v \
-	    -chains dwe_lane=$(SCAN_CHAINS_dwe_lane) -simulator $(SCAN_SIMULATOR) \
+	    -chains dwe_lane=$(SCAN_CHAINS_dwe_lane) -simulator $(SCAN_SIMULATOR) -cells $(CHECK_CELLS) \
 	    -work $(SCAN_TEST)/$$mode > $(SCAN_TEST)/$$mode.log; \
 	  status=$$?; \
 	  cat $(SCAN_TEST)/$$mode.log; \
@@ -62,18 +89,18 @@ scan-shift-test:
 # FOUR-STATE RESET
 reset-four-state: $(RESET_LEVELS)
 
-$(RESET_LEVELS): reset-four-state-%:
-	tclsh scripts/reset_four_state.tcl $* $(GATE_NETLISTS) -work $(CHECK_WORK)/reset_four_state/$*
+$(RESET_LEVELS): reset-four-state-%: gate-sim-cells
+	tclsh scripts/reset_four_state.tcl $* $(GATE_NETLISTS) -cells $(CHECK_CELLS) -work $(CHECK_WORK)/reset_four_state/$*
 
 # A spoiled lane whose req_valid flop has lost its reset. The run must fail
 # on req_valid alone.
 RESET_TEST := $(CHECK_WORK)/reset_four_state_test
 
-reset-four-state-test:
+reset-four-state-test: gate-sim-cells
 	mkdir -p $(RESET_TEST)
 	tclsh tests/cases/reset_four_state_stuck_output.tcl $(GATE_NETLIST_dwe_lane) req_valid \
 	  $(RESET_TEST)/stuck.v
-	tclsh scripts/reset_four_state.tcl dwe_lane -netlist dwe_lane=$(RESET_TEST)/stuck.v \
+	tclsh scripts/reset_four_state.tcl dwe_lane -netlist dwe_lane=$(RESET_TEST)/stuck.v -cells $(CHECK_CELLS) \
 	  -work $(RESET_TEST)/run > $(RESET_TEST)/stuck.log; \
 	status=$$?; \
 	cat $(RESET_TEST)/stuck.log; \

@@ -3,19 +3,19 @@
 # Its flops update by nonblocking assignment, so a zero-delay clock tree of
 # any depth cannot race them. Clock gates and physical cells have no function
 # there and are written below.
-set gate_sim_source [file normalize [info script]]
 set gate_sim_flavors {R L SL}
 set gate_sim_physical {DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5
   TAPCELL TAPCELL_WITH_FILLER}
 set gate_sim_clock_gates {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC
   ICGx6p67DC ICGx8DC}
 
-proc gate_sim_cells {path} {
-  global gate_sim_source gate_sim_flavors gate_sim_physical gate_sim_clock_gates
-  if {[file exists $path] && [file mtime $path] >= [file mtime $gate_sim_source]} {
-    return $path
-  }
+# The checks run side by side under make -j, so make writes the models once
+# (gate_sim_write_cells, by scripts/gate_sim_cells.tcl) under a temporary name
+# and renames them, and each check only reads them.
+proc gate_sim_write_cells {path} {
+  global gate_sim_flavors gate_sim_physical gate_sim_clock_gates
   file mkdir [file dirname $path]
+  set partial $path.partial
 
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set commands {}
@@ -25,11 +25,11 @@ proc gate_sim_cells {path} {
       lappend commands "read_liberty -ignore_miss_func $lib_dir/asap7sc7p5t_[format $group $vt]"
     }
   }
-  lappend commands "write_verilog -noattr $path.liberty"
-  exec yosys -q -l $path.log -p [join $commands "; "]
+  lappend commands "write_verilog -noattr $partial.liberty"
+  exec yosys -q -l $partial.log -p [join $commands "; "]
 
-  set file [open $path w]
-  puts -nonewline $file [read_file $path.liberty]
+  set file [open $partial w]
+  puts -nonewline $file [read_file $partial.liberty]
   foreach flavor $gate_sim_flavors {
     foreach cell $gate_sim_physical {
       puts $file "module ${cell}_ASAP7_75t_$flavor ();\nendmodule"
@@ -59,7 +59,19 @@ endmodule}]
     }
   }
   close $file
-  file delete $path.liberty
+  file delete $partial.liberty
+  file rename -force $partial.log $path.log
+  file rename -force $partial $path
+  return $path
+}
+
+proc gate_sim_cells {path} {
+  if {![file exists $path] || [file size $path] == 0} {
+    error "$path is missing or empty; make builds it (gate-sim-cells)"
+  }
+  if {![regexp -line {^module INVx1_ASAP7_75t_R\M} [read_file $path]]} {
+    error "$path holds no INVx1_ASAP7_75t_R model; make builds it again"
+  }
   return $path
 }
 

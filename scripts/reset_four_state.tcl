@@ -1,7 +1,7 @@
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/gate_sim.tcl
 
-set usage "usage: tclsh scripts/reset_four_state.tcl LEVEL ?-netlist LEVEL=FILE? ?-data unknown|zero? ?-work DIR?"
+set usage "usage: tclsh scripts/reset_four_state.tcl LEVEL ?-netlist LEVEL=FILE? ?-data unknown|zero? ?-cells FILE? ?-work DIR?"
 set level [lindex $argv 0]
 if {$level ni {dwe_lane dwe_setup dwe_top}} {
   puts stderr $usage
@@ -15,11 +15,13 @@ foreach part $parts {
   dict set netlists $part build/$part/6_final.v
 }
 set work build/gate_sim/reset_four_state/$level
+set cells_path build/gate_sim/cells/asap7_cells.v
 set data unknown
 foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -netlist { dict set netlists {*}[split $value =] }
     -data    { set data $value }
+    -cells   { set cells_path $value }
     -work    { set work $value }
     default  { puts stderr $usage; exit 2 }
   }
@@ -92,7 +94,7 @@ if {"hclk" in $port_names} {
 write_file $work/reset_four_state_dut.svh $dut
 
 # SIMULATION
-set cells [gate_sim_cells build/gate_sim/cells/asap7_cells.v]
+set cells [gate_sim_cells $cells_path]
 set sources [list $cells tb/models/fakeram_256x64.sv {*}[lmap part $parts {dict get $netlists $part}] \
   $script_dir/reset_four_state_tb.sv]
 gate_sim_run $work/compile.log iverilog -g2012 -gno-assertions -I $work -s reset_four_state_tb \

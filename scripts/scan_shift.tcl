@@ -2,7 +2,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/gate_sim.tcl
 
 set usage "usage: tclsh scripts/scan_shift.tcl LEVEL ?-netlist LEVEL=FILE? ?-chains LEVEL=FILE?\
-  ?-simulator verilator|icarus? ?-work DIR?"
+  ?-simulator verilator|icarus? ?-cells FILE? ?-work DIR?"
 set level [lindex $argv 0]
 if {$level ni {dwe_lane dwe_setup dwe_top}} {
   puts stderr $usage
@@ -20,12 +20,14 @@ foreach part $parts {
   dict set reports $part build/$part/scan_chains.txt
 }
 set work build/gate_sim/scan_shift/$level
+set cells_path build/gate_sim/cells/asap7_cells.v
 set simulator verilator
 foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -netlist   { dict set netlists {*}[split $value =] }
     -chains    { dict set reports {*}[split $value =] }
     -simulator { set simulator $value }
+    -cells     { set cells_path $value }
     -work      { set work $value }
     default    { puts stderr $usage; exit 2 }
   }
@@ -114,7 +116,7 @@ set pattern_length [expr {$longest + 64}]
 set cycles [expr {$pattern_length + 2 * $longest + 2}]
 
 # SIMULATION
-set cells [gate_sim_cells build/gate_sim/cells/asap7_cells.v]
+set cells [gate_sim_cells $cells_path]
 set sources [list $cells tb/models/fakeram_256x64.sv {*}[lmap part $parts {dict get $netlists $part}] \
   $script_dir/scan_shift_tb.sv]
 if {$simulator eq "icarus"} {
