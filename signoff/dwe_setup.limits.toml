@@ -24,3 +24,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# POWER
+# Sign-off's power on the bench's workload run at TT, release 1.1. Was
+# 28.17 mW in release 1.0, of which 14.97 mW in the three macros.
+[[goal]]
+figure = "power_mw"
+max = 21.0

@@ -121,3 +121,10 @@ min = 3960
 [[goal]]
 figure = "die_area_um2"
 max = 112000
+
+# POWER
+# Sign-off's power on the bench's workload run at TT, release 1.1. Was
+# 133.39 mW in release 1.0, with the partitions at their own runs' power.
+[[goal]]
+figure = "power_mw"
+max = 113.0
