@@ -1,0 +1,180 @@
+Sign-off history
+================
+
+We signed off the base revision level by level, the partitions first and
+then the top on their final views, and the ECO revision on the base
+revision's routed databases. Release 1.0 is the clean-checkout run C2 of
+commit ``185073d``, which repeated every one of those figures. Release 1.0
+builds the RTL frozen at commit ``016c88c`` (``doc/plan.rst``, RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first SIGNOFF PASS
+     - commit
+     - checks passed
+     - repeated in
+   * - ``dwe_lane``
+     - L10
+     - ``fe2b6ed``
+     - 27
+     - C1, C2
+   * - ``dwe_setup``
+     - S8
+     - ``fe2b6ed``
+     - 27
+     - C1, C2
+   * - ``dwe_top``
+     - T14
+     - ``060497f``
+     - 29
+     - C1, C2
+   * - ``dwe_lane_eco``
+     - EA3 and EA4 on L10 (EA2 on L9)
+     - ``fe47b54`` (EA4)
+     - 29
+     - C2
+   * - ``dwe_top_eco``
+     - EB4
+     - ``ff375c3``
+     - 30
+     - C2
+
+Base revision
+-------------
+
+Each level passed a whole ``signoff run --record`` before any clean-checkout
+run.
+
+- Lane (L10). Routed with no marker, 27 checks, +27.6 ps setup at SS and
+  +6.3 ps hold at FF. Scan shift, the four-state reset, check-targets and the
+  ECO A margin (750.4 ps against 200 ps, 166.0 um2 free) pass.
+- Setup (S8). 27 checks, +24.5 ps setup and +3.9 ps hold, port-register skew
+  22.0 ps, clock slew 51.8 ps at TT and IR 0.38%. Scan shift, the four-state
+  reset and check-targets pass.
+- Top (T14, on the partitions' final views). 29 checks, +11.8 ps setup at SS
+  and +6.2 ps hold at FF. No signal slew is over its limit, clock-pin slew
+  is 49.2 ps at TT against 60 ps and port-register skew 31.7 ps against
+  47.1 ps. Gate-level simulation passes 22 of 22, IR is 2.19% (2.57% summed
+  with a partition's, against 2.5% and 3%), and DRC and LVS pass.
+
+The top's ECO stage runs in three rounds (``runs/top_routing.rst``, T12 to
+T14). The first routes every net again, the second repairs hold, slews and
+slow clock pins on the first's extracted routes and keeps every other wire,
+and the third sizes the drivers of any net still over its slew limit. Run
+T13a showed that the flow read the port budgets on another register than
+sign-off, so the ECO stage now reads the SDC again after the routes' SPEF.
+Before that change the flow's setup slack was 18 to 28 ps away from
+sign-off's.
+
+Hierarchy and function
+----------------------
+
+Flat timing of the three levels' sign-off netlists and parasitics passes in
+both modes, with +11.8 ps setup at SS and +3.9 ps hold at FF in func, and
+the worst path through a partition pin has +4.6 ps of hold. Check-targets
+passes at every level (``runs/excerpts/flat_timing_T14.txt``,
+``runs/excerpts/check_targets_T14.txt``).
+
+The top bench passes every run at one pixel per cycle, which is 1000 pixels
+per kcycle on hits and at 4:1 with 4000 probes per kcycle. Coverage is 100%
+at every level with no exclusion.
+
+T12's gate-level runs from seed 1 failed on two tile requests that the block
+made in the power-up reset from the random start state. The bench's reset
+model allows this, so the fetch model now checks requests only from the
+first release of ``rst_n`` on (``runs/top_routing.rst``).
+
+The mutant counts listed up to release 1.0 came from the bench runs at the
+RTL freeze (``3d4e12a``). They were lane 30 and 18, setup 28 and 18, top 30
+and 16 of the all and control draws. C2 caught 29 of 30 in setup's all draw
+(96.7%).
+
+ECO revision
+------------
+
+- ECO A (round half to even in the lane's normalize stage) ran on L10's
+  routed database as EA3. It added 69 cells, moved none and left no router
+  marker, and its whole recorded run gave ``SIGNOFF PASS dwe_lane_eco``
+  (29 checks), as EA2 had on L9's database. EA4 repeated the pass after the final and view stages were
+  built again (+27.8 ps setup, +6.6 ps hold). The ECO lane's control draw
+  caught 17 of 20 mutants after the bench fix of EA2
+  (``runs/eco_a_trial.rst``).
+- ECO B (the dispatcher passes over a lane without credit) ran on T14's
+  routed database as EB4. It changed 48 endpoints, added 252 cells, removed
+  164, resized one and moved none, as counted by
+  ``scripts/eco_disturbance.tcl`` and sign-off's ``[frozen]`` table. Its
+  whole recorded run gave ``SIGNOFF PASS dwe_top_eco`` (30 checks) with
+  +12.0 ps setup at SS, +6.3 ps hold at FF, equivalence, gate-level
+  simulation 22 of 22, the ``[frozen]`` table, DRC and LVS.
+
+The functional route of ECO B meets DRT-1231 at one frozen scan pin in every
+run. It passes on a second attempt that clears the nets around that pin.
+EB3, the run before EB4, failed equivalence on ``u_dispatch.occupancy[5]``,
+a change that the layout script's cone signatures missed. Cones are now
+compared by their supports as well (``runs/top_routing.rst``, EB2 to EB4).
+
+Both ECO levels prove equivalence against the patched RTL and stay within
+300 cells (lane 69 added, top 252 added, none moved).
+
+Hand-off views
+--------------
+
+``make views`` builds both revisions' views and writes the SDC out resolved,
+then reads it back alone. Its base half (``make views-base``) ran on L10, S8
+and T14, and its ECO half (``make views-eco``) on EA4, S8 and EB4. Every
+resolved SDC read back alone (``runs/excerpts/views_base_T14.txt``,
+``runs/excerpts/views_eco_EB4.txt``). After C2's ``make signoff``,
+``make views`` built both revisions again in the same clean checkout, 33
+files each (``runs/excerpts/views_C2.txt``). The integration notes are in
+``doc/integration.rst``.
+
+Release 1.0
+-----------
+
+C2 built both revisions from the RTL in one ``make signoff`` of 4 h 37 min
+and gave ``SIGNOFF PASS`` at all five levels, with the project's checks
+passing (``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C2.txt``)::
+
+    SIGNOFF PASS dwe_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS dwe_setup: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS dwe_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dwe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dwe_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+We compared its results with the recorded figures and with
+``runs/signoff.csv``. Every figure was repeated, and so were the routers'
+marker counts of L10, S8, T14, EA4 and EB4. The lane's figures had come from
+L10, setup's from S8, the top's from T14 (commit ``060497f``), the ECO
+lane's from EA3 and EA4 and the ECO top's from EB4 (commit ``ff375c3``),
+with flat timing and check-targets on L10, S8 and T14. The function figures
+come from the sign-off runs' benches. The routed picture of the top was
+first drawn from T14, whose routes C2 repeats marker for marker.
+
+At release 1.0 ``signoff/pending`` was empty, so no check of either
+revision was open.
+
+The commits after ``185073d`` add the ECO bench's request check after a
+core reset, which catches ECO top mutant 28, with its case files, the case
+generator's option and a make test. They also change the documents and run
+records. No file of the RTL, the ECO patches, the flow, the constraints or
+the sign-off configurations changed. We repeated the ECO top's bench,
+coverage, mutants and gate-level runs on the new bench (30 of 30 in the
+whole draw, gate-level simulation 22 of 22 on EB4's netlist,
+``runs/excerpts/mutants_eco_top_28.txt``). The ECO lane's bench passed on it
+as well (14 of 14).
+
+What failed or went unchecked
+-----------------------------
+
+- C2's ECO top mutant run is that of ``185073d``, before the request check,
+  so mutant 28 survives there (29 of 30, above the limit).
+- The ECO lane's mutant run was not repeated on the new bench.
+- ``make signoff`` runs scan shift, the four-state reset, flat timing and
+  check-targets on the base revision only. They have not run on the ECO
+  revision.
+- Port-register skew and clock-pin slew of the ECO levels pass in sign-off,
+  but their figures were not recorded.
+- The power goals of release 1.1 were locked after C2. C2's power figures
+  miss them at every level, and each miss stands in ``signoff/pending``.
