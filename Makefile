@@ -100,7 +100,7 @@ views: dwe_lane.final dwe_setup.final dwe_lane.views dwe_setup.views dwe_top.fin
 	$(MAKE) --no-print-directory views-base views-eco
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench lane-c2 lane-c2-test dwe_lane.check early
+ci: model-test bench lane-c2 lane-c2-test abstract-check-test dwe_lane.check early
 
 clean:
 	rm -rf build/*

@@ -181,15 +181,64 @@ Floorplan and pins
 
 The outline is a 2:1 box with its upper-right corner cut out for the ISP
 statistics block. The notch spans x = 291.60 to 449.28 um and y = 123.12 to
-224.64 um (157.68 x 101.52 um). It is a placement blockage and an
-obstruction on every routing layer, so the ISP block may use it entirely.
-No row or cell of the block lies within 2.16 um of it. The bounding box is
-100,926 um2, of which the L covers 84,919 um2.
+224.64 um (157.68 x 101.52 um). In our own database it is a placement
+blockage and an obstruction on every layer, which keeps our placer and
+router out of it. The abstract carries none of this, so the ISP block may
+use the notch entirely. No row or cell of the block lies within 2.16 um of
+it. The bounding box is 100,926 um2, of which the L covers 84,919 um2.
 
 In the placement of run T8 all 583 pins stand on their sides and layers,
 with the 115 AHB-Lite pins on the notch's inner edge. Pins are at a pitch of
 0.24 um. The block routes on M1 to M7 (the lane on M1 to M6, setup on M1 to
 M5), and M8 and M9 carry only its supply.
+
+Abstracts
+---------
+
+Each abstract obstructs every layer that carries a shape of its block, over
+the block's whole outline, and keeps the pins as OpenROAD writes them. The
+partitions' abstracts are rectangles and are read only by the top. The top's
+abstract has the bounding box as its ``SIZE``, so its obstructions cover the
+L alone and an ``OVERLAP`` shape in ``OBS`` gives the L to the SoC's placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - outline
+     - obstructed layers
+     - pin layers
+   * - ``dwe_lane``
+     - rectangle, 113.454 x 95.04 um
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M6
+     - M4 and M5, supply on M6
+   * - ``dwe_setup``
+     - rectangle, 123.768 x 95.04 um
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M5
+     - M4 and M5, supply on M5
+   * - ``dwe_top``
+     - L, in a box of 449.28 x 224.64 um
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1 to M9
+     - M4 and M5, supply on M9
+
+Over the L the SoC may route on Pad only, and it reaches the M9 supply pins
+from there. Over the notch every layer is free, and so is placement.
+
+Note that the ASAP7 technology LEF has no layer of type ``OVERLAP`` (its
+definition is commented out). OpenROAD then warns once (ODB-0176, undefined
+layer ``OVERLAP``), skips the shape and places by the ``SIZE`` box, so the
+SoC's technology LEF must define the layer before another block can be
+placed in the notch. The ``OVERLAP`` shape stands last in ``OBS`` because
+OpenROAD also drops every obstruction that follows an undefined layer.
+
+``make views`` checks the top's abstract of each revision against the die
+area of its final DEF with ``scripts/check_abstract_notch.py``. The check
+fails if a pin or obstruction overlaps the notch (touching its edge is
+allowed), if the ``OVERLAP`` shape is missing, differs from the die area or
+is followed by another layer, or if a line cannot be parsed. The target
+``make abstract-check-test`` shows it refusing the abstract of release 1.0,
+which covered the whole bounding box on every layer from the implants to
+Pad and had no ``OVERLAP`` shape, and a pin moved 0.01 um into the notch.
 
 Power and IR drop
 -----------------
@@ -276,7 +325,7 @@ setup's base views.
    * - ``LEVEL.v``
      - final netlist, without taps and fillers
    * - ``LEVEL.lef``
-     - abstract, written at SS
+     - abstract, written at SS (see Abstracts)
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model at SS, TT and FF, one OpenROAD session each, from the functional SDC without driving cells
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``

@@ -57,6 +57,15 @@ define views_sdc_check
 	@grep '^PASS' $(4)
 endef
 
+# ABSTRACT NOTCH CHECK
+# The top's abstract must leave the notch free on every layer and give the L
+# as an OVERLAP shape, against the die area of the final DEF.
+# views_abstract_check(lef, def, log)
+define views_abstract_check
+	@python3 scripts/check_abstract_notch.py $(1) $(2) > $(3) 2>&1 || { cat $(3); echo "FAIL views: $(1) is not the L abstract"; exit 1; }
+	@grep '^PASS' $(3)
+endef
+
 VIEWS_CORNER_ss := slow
 VIEWS_CORNER_tt := typical
 VIEWS_CORNER_ff := fast
@@ -127,8 +136,10 @@ views_top_inputs_$(1) := $$(views_results_$(1)_dwe_top)/6_final.odb $$(views_res
   $$(foreach level,dwe_lane dwe_setup,$$(foreach corner,slow typical fast,$$(views_from_$(1)_dwe_top)/$$(level)/$$(level)_$$(corner).lib))
 
 $(VIEWS_DIR)/$(1)/dwe_top.lef $(VIEWS_DIR)/$(1)/dwe_top_slow.lib &: $$(call views_present,$$(views_top_inputs_$(1))) \
-    scripts/views_abstract.tcl $(FLOW_SDC)/dwe_top.func.sdc $(FLOW_COMMON) flow/dwe_top/setup.tcl
+    $$(call views_present,$$(views_results_$(1)_dwe_top)/6_final.def) scripts/views_abstract.tcl \
+    scripts/check_abstract_notch.py $(FLOW_SDC)/dwe_top.func.sdc $(FLOW_COMMON) flow/dwe_top/setup.tcl
 	$$(call views_top_session,$(1),ss)
+	$$(call views_abstract_check,$(VIEWS_DIR)/$(1)/dwe_top.lef,$$(call views_input,$$(views_results_$(1)_dwe_top)/6_final.def),$(VIEWS_DIR)/$(1)/logs/dwe_top.lef_check.log)
 
 $(foreach corner,tt ff,
 $(VIEWS_DIR)/$(1)/dwe_top_$(VIEWS_CORNER_$(corner)).lib: $$(call views_present,$$(views_top_inputs_$(1))) \
@@ -154,7 +165,7 @@ $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_top,$(revision))))
 # TARGETS
 # views-REVISION-LEVEL makes one level's views, views-REVISION all of them.
 VIEWS_TARGETS := $(foreach revision,$(VIEWS_REVISIONS),$(foreach level,$(VIEWS_LEVELS),views-$(revision)-$(level)))
-.PHONY: $(addprefix views-,$(VIEWS_REVISIONS)) $(VIEWS_TARGETS) views-sdc-test
+.PHONY: $(addprefix views-,$(VIEWS_REVISIONS)) $(VIEWS_TARGETS) views-sdc-test abstract-check-test
 
 $(foreach revision,$(VIEWS_REVISIONS),$(foreach level,$(VIEWS_LEVELS),\
   $(eval views-$(revision)-$(level): $(views_files_$(revision)_$(level)))))
@@ -190,3 +201,31 @@ views-sdc-test: $(VIEWS_DIR)/base/$(VIEWS_TEST_LEVEL).func.sdc
 .PHONY: views-sdc-check
 views-sdc-check:
 	$(call views_sdc_check,$(VIEWS_CHECK_SDC),$(VIEWS_TEST_LEVEL),$(VIEWS_CHECK_FOLDER),$(VIEWS_CHECK_LOG))
+
+# Release 1.0's abstract of the top, which covers the notch on every layer
+# and has no OVERLAP shape, the L abstract written from the same database,
+# and that L abstract with one AHB-Lite pin 0.01 um into the notch. Only the
+# L abstract may pass.
+ABSTRACT_CASE := tests/cases/abstract_notch
+ABSTRACT_TEST := $(VIEWS_DIR)/abstract_test
+
+abstract-check-test:
+	@mkdir -p $(ABSTRACT_TEST)
+	sed 's/RECT  291.516 160.56 291.6 160.584 ;/RECT  291.516 160.56 291.61 160.584 ;/' $(ABSTRACT_CASE)/l_outline.lef \
+	  > $(ABSTRACT_TEST)/pin_in_notch.lef
+	! cmp -s $(ABSTRACT_CASE)/l_outline.lef $(ABSTRACT_TEST)/pin_in_notch.lef
+	for name in bounding_box pin_in_notch; do \
+	  lef=$(ABSTRACT_TEST)/$$name.lef; \
+	  test $$name = pin_in_notch || lef=$(ABSTRACT_CASE)/$$name.lef; \
+	  python3 scripts/check_abstract_notch.py $$lef $(ABSTRACT_CASE)/die_area.def > $(ABSTRACT_TEST)/$$name.log 2>&1; \
+	  status=$$?; \
+	  cat $(ABSTRACT_TEST)/$$name.log; \
+	  test $$status -eq 1 || { echo "FAIL abstract-check-test: the $$name abstract gave exit status $$status"; exit 1; }; \
+	done
+	grep -q '^FAIL .*: OBS LAYER Pad RECT 0 0 449.28 224.64 .* reaches into the notch' $(ABSTRACT_TEST)/bounding_box.log
+	grep -q '^FAIL .*: OBS has no LAYER OVERLAP outline' $(ABSTRACT_TEST)/bounding_box.log
+	test "$$(grep -c '^FAIL' $(ABSTRACT_TEST)/bounding_box.log)" -eq 21
+	grep -q '^FAIL .*: PIN ahb_haddr\[0\] LAYER M4 RECT .* reaches into the notch' $(ABSTRACT_TEST)/pin_in_notch.log
+	test "$$(grep -c '^FAIL' $(ABSTRACT_TEST)/pin_in_notch.log)" -eq 1
+	python3 scripts/check_abstract_notch.py $(ABSTRACT_CASE)/l_outline.lef $(ABSTRACT_CASE)/die_area.def
+	@echo "PASS abstract-check-test: the bounding-box abstract and the pin in the notch were refused, and the L abstract passed"

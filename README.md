@@ -115,7 +115,8 @@ The test command, which CI runs:
 
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane testbench's clear-behind-hit case and its spoiled
-inputs (`make lane-c2`, `make lane-c2-test`), synthesis and placement of the
+inputs (`make lane-c2`, `make lane-c2-test`), the top abstract's notch check on
+its bad inputs (`make abstract-check-test`), synthesis and placement of the
 lane with its floorplan check, and `signoff run --early` at every level.
 
 | target | what it does |
@@ -137,7 +138,7 @@ lane with its floorplan check, and `signoff run --early` at every level.
 | `make views` | the hand-off views of both revisions in `build/views/base` and `build/views/eco` (GDS, LEF, Liberty, netlist, SPEF per corner, resolved SDC by mode). `views-base`, `views-eco` and `views-REVISION-LEVEL` make a part of them |
 | `make scan-shift`, `make reset-four-state` | the scan shift and four-state reset simulations of the final netlists, on the cell models that `make gate-sim-cells` writes once |
 | `make flat-timing`, `make check-targets` | flat timing of the hierarchy, and the targets that `signoff` does not measure |
-| `make gate-sim-cells-test`, `make scan-shift-test`, `make reset-four-state-test`, `make targets-test`, `make eco-margins-test`, `make eco-disturbance-test`, `make eco-test`, `make views-sdc-test` | the project's checks on spoiled inputs, each of which must fail for its own reason |
+| `make abstract-check-test`, `make gate-sim-cells-test`, `make scan-shift-test`, `make reset-four-state-test`, `make targets-test`, `make eco-margins-test`, `make eco-disturbance-test`, `make eco-test`, `make views-sdc-test` | the project's checks on spoiled inputs, each of which must fail for its own reason |
 | `make power-sources` | the top's IR feed points from its floorplan (a committed, generated file) |
 | `make clean` | empties `build/` |
 
