@@ -209,3 +209,29 @@ power-sources: $(FLOW_BUILD)/dwe_top/2_floorplan.odb
 # ROUTED PICTURE
 $(FLOW_BUILD)/%/reports/6_final_gds.png: $(FLOW_BUILD)/%/6_final.gds flow/common/gds_image.py
 	klayout -zz -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -r flow/common/gds_image.py
+
+# LAYOUT PICTURES
+# The pictures in doc/images, drawn from each level's placed and routed
+# databases, the top's with its partitions' own layouts inside them. They
+# are committed, so make images runs by hand and not in sign-off or CI.
+IMAGE_STAGES := routed placed
+IMAGE_DATABASE_routed := 6_final.def
+IMAGE_DATABASE_placed := 3_place.odb
+IMAGE_METALS_dwe_lane := M2-M6
+IMAGE_METALS_dwe_setup := M2-M5
+IMAGE_METALS_dwe_top := M2-M7
+IMAGE_PARTITIONS_dwe_top := $(FLOW_PARTITIONS)
+
+# Arguments: level, stage.
+define layout_image
+doc/images/$(1)_$(2).png: doc/images/draw_layout.py $(FLOW_CELL_LEFS) $(FLOW_LEFS_$(1)) \
+    $(foreach level,$(1) $(IMAGE_PARTITIONS_$(1)),$(FLOW_BUILD)/$(level)/$(IMAGE_DATABASE_$(2)))
+	OPENROAD=$(OPENROAD) $(PYTHON_EXE) doc/images/draw_layout.py --def $(FLOW_BUILD)/$(1)/$(IMAGE_DATABASE_$(2)) \
+	  $(foreach lef,$(FLOW_CELL_LEFS) $(FLOW_LEFS_$(1)),--lef $(lef)) \
+	  $(foreach level,$(IMAGE_PARTITIONS_$(1)),--partition $(level)=$(FLOW_BUILD)/$(level)/$(IMAGE_DATABASE_$(2))) \
+	  --metals $(IMAGE_METALS_$(1)) --stage $(2) --caption "$(1), $(2) ($(basename $(IMAGE_DATABASE_$(2))))" --png $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(IMAGE_STAGES),$(eval $(call layout_image,$(level),$(stage)))))
+
+.PHONY: images
+images: $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(IMAGE_STAGES),doc/images/$(level)_$(stage).png))

@@ -20,11 +20,13 @@ credit) to the frozen routed databases of the base revision.
 
 ![dwe_top routed](doc/images/dwe_top_routed.png)
 
-The routed top of run C2 (commit `185073d`), from its GDS. The L of
-449.28 x 224.64 um has its notch at the upper right. Setup and LANE0 are in
-the upper row, TOP-W with the dispatcher, reorder buffer and miss arbiter is
-at the west end of the spine, and LANE1 to LANE3 are in the lower row. The
-routed partitions and the placed levels are in `doc/images/`.
+The routed top of run C2 (commit `185073d`), drawn from its final DEF by
+`doc/images/draw_layout.py` (`make images`). The L of 449.28 x 224.64 um has
+its notch at the upper right. Setup and LANE0 are in the upper row, TOP-W
+with the dispatcher, reorder buffer and miss arbiter is at the west end of
+the spine, and LANE1 to LANE3 are in the lower row. The top's own wiring is
+drawn in full colour and the partitions' wiring dimmed. The routed
+partitions and the placed levels, all of run C2, are in `doc/images/`.
 
 ## Results
 
@@ -99,7 +101,7 @@ abstract as an L and the redrawn pictures are also in progress.
 - `signoff`, the sign-off command installed on the machine (`signoff help`)
 - Yosys with read_slang
 - OpenROAD, and OpenSTA (`sta`) for the hand-off SDC check
-- KLayout, for the GDS and the routed pictures
+- KLayout, for the GDS, and its Python module with the DejaVu Sans font (Debian `fonts-dejavu-core`) for the pictures
 - Verilator and Icarus Verilog, with `tclsh` for the gate-level checks
 - Python 3 with pytest
 - rumur and a C compiler, for `make model` only
@@ -139,6 +141,7 @@ lane with its floorplan check, and `signoff run --early` at every level.
 | `make scan-shift`, `make reset-four-state` | the scan shift and four-state reset simulations of the final netlists, on the cell models that `make gate-sim-cells` writes once |
 | `make flat-timing`, `make check-targets` | flat timing of the hierarchy, and the targets that `signoff` does not measure |
 | `make abstract-check-test`, `make gate-sim-cells-test`, `make scan-shift-test`, `make reset-four-state-test`, `make targets-test`, `make eco-margins-test`, `make eco-disturbance-test`, `make eco-test`, `make views-sdc-test` | the project's checks on spoiled inputs, each of which must fail for its own reason |
+| `make images` | the pictures in `doc/images` from the final and placed databases (by hand, not in sign-off or CI) |
 | `make power-sources` | the top's IR feed points from its floorplan (a committed, generated file) |
 | `make clean` | empties `build/` |
 
