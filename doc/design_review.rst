@@ -222,3 +222,41 @@ N = 1 and N = 4).
      - minor
      - Corrected.
      - the plan
+
+Review of the power plan for release 1.1
+----------------------------------------
+
+The plan to gate the SRAM clocks, with the power limits of release 1.1, was
+reviewed by working the lane's bank cycle, the power sum at the top, the ECO A
+reserve and scan shift through it. Runs of release 1.1 that have not produced
+a result are marked as not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The gate's enable was first taken a stage early (the tag-hit decision, or a probe or fill beat in the stage before). An isolated probe then opens the edge one cycle early and the reading edge is stopped, so the pixel is wrong. After a tile's 32 beats the last write edge is stopped, so beat 31 is never written while its mask counts it, and stale texels are served.
+     - serious
+     - The gate's enable is exactly the macro's own enable (``fill_write || read_enable[bank]`` in a lane, ``write_here || read_here`` in setup), both from registers, so the tag-hit decision keeps its whole cycle.
+     - bench runs on RTL and on the gate-level netlists (at one pixel per cycle a lane receives one footprint in four cycles, so probes are isolated, and every fill ends with beat 31); the lane's setup timing at the gates' enables
+   * - P2
+     - With lanes at 21.95 mW and setup at 20.95 mW, each under goals of 22.0 and 21.0 mW, the top comes to 113.12 mW against 113.0 mW.
+     - moderate
+     - The lane's goal is 21.9 mW (4 x 21.9 + 21.0 + 4.4 = 113.0).
+     - the ``power_mw`` goals of the three levels, in one sign-off run of each
+   * - P3
+     - The ECO A reserve of 200 ps rested on an estimate of 190 ps, and the ECO A runs took 446 to 461 ps. Sizing or Vt recovery that leaves 400 ps at the normalize stage passes the old rule and leaves ECO A about 46 ps short.
+     - moderate
+     - At least 500 ps at the normalize stage in the rebuilt base, and its cones kept out of sizing and Vt recovery.
+     - ``make eco-margins`` on the rebuilt lane (needs 500 ps) and the ECO A run on it
+   * - P4
+     - The plan said the macros are disabled in scan shift. With SE on ``scan_en`` every gate is open in shift and the enables come from scan flops, so shift writes the banks.
+     - moderate
+     - The plan and the interface document state that the SRAM contents are lost in shift and that a core reset invalidates every tag before any read.
+     - the four-state reset simulation (every control output known after reset from an unknown start); sign-off's gate-level runs from random starts

@@ -83,7 +83,7 @@ high.
      - in
      - 1
      - static
-     - scan shift enable, also forces the clock gates on
+     - scan shift enable, also forces the clock gates on; the SRAM contents are lost in shift
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12, 12

@@ -303,9 +303,12 @@ Each partition has one tree from its ``clk`` pin. The root is a BUFx12, the
 branches BUFx4 to BUFx12 in LVT, estimated on M5, with its wires on M4 to M6
 in the lane and M4 and M5 in setup. Every clock gate is an ICGx4 in the
 layout, because an ICGx1 drives its subtree's root buffer over tens of um
-with 150 ps of slew. The SRAMs' clock pins are taken off before the tree is
-built and joined to the nearest leaf net afterwards, so that the banks are
-clocked with the registers around them and not on a macro tree of their own.
+with 150 ps of slew. Each SRAM is clocked through a clock gate of its own
+(below). The gates are taken off the tree before it is built, then each is
+driven from the input of the leaf buffer nearest its macro and placed at the
+macro's clock pin, so that the banks are clocked with the registers around
+them and not on a macro tree of their own. The gate stands where the lane's
+L8 and setup's S5 gave each SRAM a clock buffer of its own.
 
 At the top, the tree builder serves only the top's own registers and clock
 gates. The five partition clock pins hang on a trunk of their own, which we
@@ -429,6 +432,39 @@ The static drop limit of 3% per rail is shared as 2.5% at the top and 0.5% in
 each partition, because a cell in a partition sees the sum of both. Each SRAM
 macro counts 2.0 mW. We assume the SoC's C4 bumps on a 50 um grid per rail,
 each feeding the top's M9 straps over its 16 um pad.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 drew 25.21 mW in each lane and 28.17 mW in setup (sign-off's
+``power``, TT, the bench's workload run, run C2), of which the macros took
+19.95 and 14.97 mW. The kit's ``fakeram_256x64`` model charges 1.345 pJ on
+every edge of its clock pin whether the macro is enabled or not, 2.86 mW per
+macro at 1.06 GHz. On the workload a lane bank is read or written in 63% of
+cycles and setup's mesh-row buffers in 4.8%, 4.8% and 3.1%.
+
+Release 1.1 therefore gates each macro's clock inside ``dwe_sram_256x64`` with
+a ``dwe_clock_gate`` whose enable is the macro's own enable, so that the clock
+pin sees an edge in exactly the cycles in which the macro is read or written.
+In a lane that enable is ``fill_write || read_enable[bank]``. Both are
+registers, so the tag-hit issue decision keeps its whole cycle and the gate's
+enable path is about 350 ps of the 943 ps. In setup it is
+``write_here || read_here``, from the mesh intake registers and the cell
+engine's read request. An enable taken a stage earlier (the tag-hit decision,
+or a probe or fill beat in the stage before) must not be used: the gate would
+pass the edge one cycle early and stop the edge that reads, and after a
+tile's 32 beats it would stop the edge that writes beat 31.
+
+The expected saving is about 4.2 mW a lane and 8.2 mW in setup, 25 mW at the
+top. The limits hold power at 21.9 mW a lane, 21.0 mW for setup and
+113.0 mW at the top, which counts each partition at its own run's power
+(4 x 21.9 + 21.0 + 4.4 = 113.0 with the top's own 4.4 mW).
+
+In scan shift the gates are open (their SE is ``scan_en``), so the macros
+see the shift clock and take their enables, addresses and data from the
+chains. Their contents are lost in shift. The macros are not in the chains,
+and a core reset invalidates every tag before any read, so no stale word is
+ever used.
 
 Vt mix
 ------
@@ -612,4 +648,22 @@ Changes after the first freeze, all kept in the second:
        top's own netlist has 72 more cells, because ABC maps the top
        differently once the dispatcher's and arbiter's check processes leave
        the synthesized view; the top was rebuilt from it.
+
+Release 1.1 lifts the freeze once more, for the power report of release 1.0
+(sign-off's ``power`` in run C2: 25.21 mW a lane, of which the four macros
+19.95 mW, against a limit of 21.9 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - effect on the netlists
+   * - ``dwe_sram_256x64`` gates its macro's clock with a ``dwe_clock_gate``
+       on the macro's own enable, and takes ``scan_en`` for the gate's SE
+       (through ``dwe_lane_banks`` and ``dwe_setup_loader``).
+     - The macros' clock pins toggled every cycle and drew 2.86 mW each,
+       enabled or not (C2's power report).
+     - One ICG a macro: 4 in each lane, 3 in setup. Both partitions and the
+       top are rebuilt, and both ECOs run again on the new base.
 

@@ -201,6 +201,7 @@ module dwe_lane
 
   dwe_lane_banks u_banks (
     .clk          (clk),
+    .scan_en      (scan_en),
     .fill_write   (fill_write),
     .fill_data    (fill_out_data[247:0]),
     .read_enable  (read_enable),

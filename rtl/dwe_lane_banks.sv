@@ -3,6 +3,7 @@ module dwe_lane_banks
   import dwe_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   input  logic                 fill_write,
   input  logic [247:0]         fill_data,         // texels, beat and slot
@@ -28,6 +29,7 @@ module dwe_lane_banks
 
     dwe_sram_256x64 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (fill_write || read_enable[bank]),
       .write      (fill_write),
       .address    (address),

@@ -91,7 +91,7 @@ module dwe_setup
   logic [47:0] read_bottom_node;
 
   dwe_setup_loader u_loader (
-    .clk, .mesh_valid, .mesh_ready, .mesh_data,
+    .clk, .scan_en, .mesh_valid, .mesh_ready, .mesh_data,
     .rst_n            (reset_n),
     .frame_start      (frame_start),
     .width            (width),

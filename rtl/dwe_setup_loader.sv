@@ -1,6 +1,7 @@
 // Mesh node intake into the three row buffers, with their read port.
 module dwe_setup_loader (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        mesh_valid,
   output logic        mesh_ready,
@@ -135,6 +136,7 @@ module dwe_setup_loader (
 
     dwe_sram_256x64 u_row (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (write_here || read_here),
       .write      (write_here),
       .address    (write_here ? write_column : read_column),

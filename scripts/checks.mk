@@ -176,5 +176,5 @@ eco-margins-test:
 	! ECO_LEVEL=dwe_lane ECO_DB=$(CHECK_BUILD)/dwe_lane/6_final.odb ECO_SPEF=$(CHECK_BUILD)/dwe_lane/6_final.spef \
 	  ECO_SDC=tests/cases/eco_margins_tight.sdc openroad -exit -no_splash -threads 4 \
 	  -log $(ECO_MARGIN_WORK)/tight.log scripts/eco_margins.tcl > /dev/null
-	grep -E "^dwe_lane +normalize +slack -?[0-9.]+ ps \(at least 200\).* FAIL$$" $(ECO_MARGIN_WORK)/tight.log
+	grep -E "^dwe_lane +normalize +slack -?[0-9.]+ ps \(at least 500\).* FAIL$$" $(ECO_MARGIN_WORK)/tight.log
 	@echo "PASS eco-margins-test: the tight constraints left the normalize stage short"

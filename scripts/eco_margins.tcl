@@ -18,14 +18,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ECO STAGES
 # ECO A puts round-half-to-even between the lane's accumulator and its result
-# register, about 190 ps at SS. ECO B puts a search for the next lane with a
+# register. It was first put at 190 ps, and its runs took 446 to 461 ps at SS. ECO B puts a search for the next lane with a
 # credit after the credit counters and the round-robin pointer, about three
 # gate levels. Each stage's registers and its needed slack:
 if {$level eq "dwe_lane"} {
   set stage "normalize"
   set from_pattern {u_accum.accumulator*}
   set to_pattern {u_accum.res_pixel*}
-  set needed_ps 200
+  set needed_ps 500
   set needed_um2 40
 } else {
   set stage "lane choice"

@@ -17,8 +17,7 @@ proc size_clock_gates {from to} {
 
 # MACRO CLOCKS
 # The tree builder puts macros on a tree of their own, clocked well apart from
-# the registers. Their clock pins are taken off before the tree is built and
-# then joined to the nearest leaf net of the register tree.
+# the registers, so their clock pins are taken off before the tree is built.
 proc detach_macro_clocks {pin} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -68,32 +67,27 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-proc attach_macro_clocks {detached} {
-  foreach entry $detached {
-    lassign $entry iterm root
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
-    foreach net [clock_leaf_nets $root] {
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+# The leaf net whose driver is nearest to a point.
+proc nearest_leaf_net {root x y} {
+  set best ""
+  set best_distance 1e18
+  foreach net [clock_leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
       }
     }
-    if {$best eq ""} {
-      utl::error FLW 14 "no leaf of $root for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    utl::info FLW 15 [format "%s/%s joins %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
+  if {$best eq ""} {
+    utl::error FLW 14 "no leaf of $root near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  }
+  return $best
 }
 
 # REPAIR
@@ -125,42 +119,59 @@ proc write_clock_reports {path} {
   sta::redirect_file_end
 }
 
-# Each SRAM clock pin gets a buffer of its own, of the nearest leaf buffer's
-# size and driven from that leaf buffer's input, so that it arrives with the
-# leaves and loads none of them.
-proc attach_macro_clocks_buffered {detached} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach entry $detached {
-    lassign $entry iterm root
-    attach_macro_clocks [list $entry]
-    set leaf [$iterm getNet]
-    set driver ""
-    foreach pin [$leaf getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
+# GATED MACRO CLOCKS
+# Each SRAM's clock comes from a clock gate of its own (dwe_sram_256x64). The
+# gates are taken off the tree before it is built, as the macros were, and
+# each is then driven from the input of the leaf buffer nearest its macro and
+# placed at the macro's clock pin. The macro's edge so arrives with the
+# leaves that launch and take its data, and the gate loads none of them.
+proc detach_macro_clock_gates {pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master findMTerm $pin] eq "NULL"} {
+      continue
+    }
+    set macro_pin [$inst findITerm $pin]
+    set gate ""
+    foreach iterm [[$macro_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
       }
     }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 18 "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend detached [list $gate_clock [[$gate_clock getNet] getName] $macro_pin]
+    $gate_clock disconnect
+  }
+  return $detached
+}
+
+proc attach_macro_clock_gates {detached} {
+  foreach entry $detached {
+    lassign $entry gate_clock root macro_pin
+    lassign [$macro_pin getAvgXY] found x y
+    set leaf [nearest_leaf_net $root $x $y]
     set parent ""
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set parent [$pin getNet]
+    foreach pin [$leaf getITerms] {
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      foreach input [[$pin getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set parent [$input getNet]
+        }
       }
     }
     if {$parent eq ""} {
-      utl::error FLW 16 "no input net on [$driver getName]"
+      utl::error FLW 16 "no input net on the driver of [$leaf getName]"
     }
-    $iterm disconnect
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$count]
-    set net [odb::dbNet_create $block clknet_macro_$count]
-    $net setSigType CLOCK
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    utl::info FLW 17 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets clkbuf_macro_$count from [$parent getName]"
-    incr count
+    $gate_clock connect $parent
+    set gate [$gate_clock getInst]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    utl::info FLW 17 "[$gate getName] clocks [[$macro_pin getInst] getName] from [$parent getName]"
   }
 }

@@ -16,13 +16,13 @@ set_wire_rc -clock -layer M5
 # TREE
 # In L7 bank 3's clock pin hung on a register leaf 24 um away and came 44 ps
 # after the fill registers that write it, and two write-data pins missed the
-# SRAM's 50 ps hold by up to 6.7 ps at FF after the ECO stage. The banks get
-# a clock buffer of their own, as in setup.
+# SRAM's 50 ps hold by up to 6.7 ps at FF after the ECO stage. Each bank's
+# clock gate stands where L8 gave the bank a clock buffer of its own.
 size_clock_gates ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
-set banks [detach_macro_clocks clk]
+set banks [detach_macro_clock_gates clk]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
-attach_macro_clocks_buffered $banks
+attach_macro_clock_gates $banks
 detailed_placement
 
 # PORT BUDGETS

@@ -19,15 +19,15 @@ set_wire_rc -clock -layer M5
 # such as the 11 sinks of clknet_3_2_0_u_cells.split_clk over 25 x 35 um.
 # Clusters are held to 20 um.
 size_clock_gates ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R
-set banks [detach_macro_clocks clk]
+set banks [detach_macro_clock_gates clk]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 20 -balance_levels -repair_clock_nets \
   -dont_use_dummy_load
 # In S4 the mesh-row SRAM u_loader.buffer[0] shared its leaf with nine
 # mesh_data port registers; its 29 fF made that BUFx8 take 78.6 ps, and the
-# port registers' skew was 73.6 ps against 47.2. Each SRAM clock pin now gets
-# a buffer of its own.
-attach_macro_clocks_buffered $banks
+# port registers' skew was 73.6 ps against 47.2. Each SRAM clock pin is
+# driven by its own clock gate.
+attach_macro_clock_gates $banks
 detailed_placement
 
 # PORT BUDGETS
