@@ -51,7 +51,8 @@ SIGNOFF_THREADS ?= 8
 # takes SIGNOFF_THREADS.
 SIGNOFF_SIDE_THREADS ?= $(SIGNOFF_THREADS)
 ECO_LEVELS := dwe_lane_eco dwe_top_eco
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) signoff-checks signoff-eco-lane signoff-eco-top
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) signoff-checks signoff-checks-eco \
+  signoff-eco-lane signoff-eco-top
 SIGNOFF_STATUS := build/signoff_status
 SIGNOFF_THREADS_dwe_top_eco := $(SIGNOFF_THREADS)
 
@@ -76,6 +77,9 @@ $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
 signoff-checks: signoff-dwe_lane signoff-dwe_setup signoff-dwe_top
 	$(call signoff_step,$(MAKE) -k scan-shift reset-four-state flat-timing check-targets)
 
+signoff-checks-eco: signoff-dwe_lane_eco signoff-dwe_setup signoff-dwe_top_eco
+	$(call signoff_step,$(MAKE) -k checks-eco)
+
 # The ECO top's make looks at the ECO lane again, so it follows the lane's.
 signoff-eco-lane: dwe_lane.final dwe_lane.views
 	$(call signoff_step,$(MAKE) dwe_lane.eco)
@@ -91,6 +95,28 @@ signoff: $(SIGNOFF_STEPS)
 	  test "$$code" = 0 || status=1; \
 	done; \
 	exit $$status
+
+# ECO REVISION CHECKS
+# Scan shift, the four-state reset and flat timing of the ECO revision: its
+# lane and top with the base revision's setup. The ECOs add no register, so
+# the chains are the base revision's. Flat timing reads the ECO levels' own
+# sign-off runs through a folder of links named as the base levels.
+ECO_CHECK_GATES := CHECK_WORK=build/gate_sim/eco GATE_NETLIST_dwe_lane=build/eco/dwe_lane/6_final.v \
+  GATE_NETLIST_dwe_top=build/eco/dwe_top/6_final.v SCAN_CHAINS_dwe_lane=build/eco/dwe_lane/scan_chains.txt \
+  SCAN_CHAINS_dwe_top=build/eco/dwe_top/scan_chains.txt
+ECO_CHECK_SIGNOFF := build/flat_check/eco_signoff
+
+.PHONY: checks-eco flat-timing-eco
+checks-eco: flat-timing-eco
+	$(MAKE) -k scan-shift reset-four-state $(ECO_CHECK_GATES)
+
+flat-timing-eco:
+	rm -rf $(ECO_CHECK_SIGNOFF)
+	mkdir -p $(ECO_CHECK_SIGNOFF)
+	ln -s $(abspath build/signoff/dwe_lane_eco) $(ECO_CHECK_SIGNOFF)/dwe_lane
+	ln -s $(abspath build/signoff/dwe_setup) $(ECO_CHECK_SIGNOFF)/dwe_setup
+	ln -s $(abspath build/signoff/dwe_top_eco) $(ECO_CHECK_SIGNOFF)/dwe_top
+	scripts/flat_timing.sh $(ECO_CHECK_SIGNOFF) build/flat_check/eco_flat_timing
 
 # HAND-OFF VIEWS
 # Both revisions into build/views/base and build/views/eco. The views are

@@ -66,6 +66,45 @@ figures in 3 min 52 s (``runs/excerpts/checks_parallel.txt``)::
   PASS scan_shift dwe_top: 12 chains (186 s, 11658 cycles)
 
 
+The project's checks on C2's ECO revision
+-----------------------------------------
+
+``make signoff`` ran scan shift, the four-state reset and flat timing on the
+base revision only, in C1, C2 and C3. They were run afterwards on C2's ECO
+revision (the ECO lane's and ECO top's final netlists with the base setup,
+and flat timing on the ``dwe_lane_eco``, ``dwe_setup`` and ``dwe_top_eco``
+sign-off runs). Scan shift (2, 2 and 12 chains) and the four-state reset (5,
+3 and 6 control outputs known) pass. Flat timing fails at SS in the
+functional mode by 33.0 ps (``runs/excerpts/checks_eco_C2.txt``)::
+
+  flat_timing func SS setup_wns -33.0 setup_tns -186.6 hold_wns 16.0 hold_tns 0.0 ... verdict FAIL
+  FAIL u_lane3 inputs setup -33.0 ps, u_reset_control.setup_rst_n$_DFF_P_/QN to u_lane3/u_tags.victim_pointer[2]$_SDFFE_PN0P_/D
+
+The failing path runs from the top's core reset register into each lane's
+``rst_n`` pin, through the lane's two hold buffers at the pin and its reset
+tree. Two things add up:
+
+- ECO B's new cones take the dispatcher's synchronous reset straight from
+  ``u_reset_control.setup_rst_n``, whose output net grows from 6 to 22 loads
+  (38.4 fF against 17.9 fF), and the inverter after it was resized. The path
+  reaches the top's last reset buffer 75.6 ps later than in the base, at
+  every lane.
+- The lane's timing view gives ``rst_n`` a scalar setup constraint (142.5 ps
+  rise, 150.9 ps fall at SS), taken at one input slew. In the flat netlist
+  the slow edge that the top's long reset wire brings to the pin makes the
+  first hold buffer take 111.8 ps with its wire. The top's sign-off therefore
+  reads these paths 42 to 63 ps better than flat timing, most at the lanes
+  farthest from the reset register: +105.8 against +43.1 ps at ``u_lane3``
+  in the base, and +29.6 against -33.0 ps in the ECO revision.
+
+The ECO top's own sign-off passes (+12.0 ps), since it reads the view. The
+base revision keeps +43.1 ps flat. ``make signoff`` now runs the same checks on
+the ECO revision as one more step (``signoff-checks-eco``), and the miss
+stands in ``signoff/pending`` until a run of the ECO revision passes it.
+The fix needs the reset path to the lanes kept clear of ECO B's loads (a
+buffer of its own for the new cones' reset) or the lane's view to depend on
+the slew at ``rst_n``; neither is made yet.
+
 C2, the release run
 -------------------
 
