@@ -23,3 +23,9 @@ set eco_reroute_window 3.0
 # whose change the signatures alone did not show; cones are compared by their
 # supports as well.
 set eco_compare_support 1
+
+# ECO B's cones take the dispatcher's synchronous reset from the core reset
+# register, which also drives the lanes' rst_n. The new loads of any frozen
+# net with eight or more of them hang behind a buffer of their own.
+set eco_shared_loads 8
+set eco_shared_buffer BUFx4_ASAP7_75t_R

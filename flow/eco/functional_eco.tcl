@@ -835,6 +835,52 @@ while {[llength $pending] > 0} {
 }
 utl::info FLW 92 "[llength $removed] cells removed"
 
+# SHARED FROZEN NETS
+# A frozen net that takes at least eco_shared_loads new loads (a level's
+# option) gives them a buffer of their own, so that the frozen paths on it
+# see one more pin and not the new cones. Without it ECO B hung 16 loads on
+# the core reset register, whose path into the lanes then came 75.6 ps later.
+if {[info exists eco_shared_loads]} {
+  set is_new {}
+  foreach inst $new_cells {
+    dict set is_new [$inst getName] 1
+  }
+  set shared {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set frozen_driver 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![dict exists $is_new [[$other getInst] getName]]} {
+          set frozen_driver 1
+        }
+      }
+      if {$frozen_driver} {
+        dict lappend shared [$net getName] $iterm
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $eco_shared_buffer]
+  dict for {name loads} $shared {
+    if {[llength $loads] < $eco_shared_loads} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_cell_[incr ::cell_count]]
+    set output [odb::dbNet_create $block eco_net_[incr ::net_count]]
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend new_cells $buffer
+    utl::info FLW 113 "[llength $loads] new loads of $name move behind [$buffer getName]"
+  }
+}
+
 # PLACEMENT
 # Each new cell starts at the mean of what drives its inputs and what its
 # output drives, taken over a few rounds because new cells drive each other,
