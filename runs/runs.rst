@@ -481,6 +481,36 @@ row says so).
      - 0
      - every level's routes repeat L10, S8, T14, EA4 and EB4; ECO disturbance 69 and 252 added, 0 moved
      - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C2.txt``; release 1.0
+   * - L11
+     - ``dwe_lane``
+     - gated macro clocks (``88611d6``), in make signoff G1 (12 router threads)
+     - final, views, whole sign-off run **SIGNOFF PASS** (29 checks, power 20.81 mW against 21.9)
+     - +29.7 (tree); +33.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0 router markers (3,731, 346, 129, 0); ECO stage 378, 198, 576, 396, 395, then 198 to its 32nd pass (M1 and M2 spacing at clock nets and rails, one M2 short), none of which sign-off's routing, DRC or LVS checks confirm
+     - ``runs/power.rst``, ``runs/excerpts/signoff_L11.txt``; 69 cells fewer than L10 in the repair stages
+   * - S9
+     - ``dwe_setup``
+     - gated macro clocks (``88611d6``), in make signoff G1
+     - final, views, whole sign-off run **SIGNOFF PASS** (29 checks, power 19.99 mW against 21.0)
+     - +21.6 (tree); +23.4 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0 router markers (6,624, 768, 428, 34, 1, 1, 0); ECO stage 6,636, 765, 417, 14, 1, 1, 0
+     - ``runs/power.rst``, ``runs/excerpts/signoff_S9.txt``
+   * - EA5
+     - ``dwe_lane_eco``
+     - ECO A on L11 by its script, in make signoff G1
+     - final, whole sign-off run: all checks pass but the two of bookkeeping (power row still pending, figures not yet recorded)
+     - +33.6 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 69 cells added, 0 moved
+     - ``runs/power.rst``; power 20.82 mW
    * - C3
      - both revisions, every level
      - release check of 1.0: C2's ``make signoff`` in a clean clone of ``5ec79cb``, 4 h 57 min
