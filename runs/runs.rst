@@ -490,7 +490,7 @@ row says so).
      - +5.6 (sign-off)
      - 0
      - 0 router markers (3,731, 346, 129, 0); ECO stage 378, 198, 576, 396, 395, then 198 to its 32nd pass (M1 and M2 spacing at clock nets and rails, one M2 short), none of which sign-off's routing, DRC or LVS checks confirm
-     - ``runs/power.rst``, ``runs/excerpts/signoff_L11.txt``; 69 cells fewer than L10 in the repair stages
+     - ``runs/power.rst``, ``runs/excerpts/signoff_L11.txt``
    * - S9
      - ``dwe_setup``
      - gated macro clocks (``88611d6``), in make signoff G1
