@@ -504,13 +504,13 @@ row says so).
    * - EA5
      - ``dwe_lane_eco``
      - ECO A on L11 by its script, in make signoff G1
-     - final, whole sign-off run: all checks pass but the two of bookkeeping (power row still pending, figures not yet recorded)
+     - final, whole sign-off run **SIGNOFF PASS** (30 checks, power 20.82 mW against 21.9)
      - +33.6 (sign-off)
      - 0
      - +5.8 (sign-off)
      - 0
      - 69 cells added, 0 moved
-     - ``runs/power.rst``; power 20.82 mW
+     - ``runs/power.rst``, ``runs/excerpts/signoff_EA5.txt``
    * - C3
      - both revisions, every level
      - release check of 1.0: C2's ``make signoff`` in a clean clone of ``5ec79cb``, 4 h 57 min
