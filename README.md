@@ -30,7 +30,8 @@ partitions and the placed levels, all of run C2, are in `doc/images/`.
 
 ## Results
 
-Every measured figure is from release 1.0, run C2 at commit `185073d`. C2 is
+Every measured figure is from release 1.0, run C2 at commit `185073d`,
+unless its row also names run G1 of release 1.1 (`runs/power.rst`). C2 is
 one `make signoff` from a clean checkout that built both revisions, and it
 repeated every figure first recorded in L10 and S8 (`fe2b6ed`), T14
 (`060497f`), EA4 (`fe47b54`) and EB4 (`ff375c3`). The run column names C2
@@ -67,14 +68,15 @@ base revision's setup partition unchanged.
 | SLVT share | 25% of cells | lane 12.2%, setup 4.8%, top 0.26% | not run | `make check-targets` in C2 `185073d` (L10, S8, T14) |
 | scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | not run | `make scan-shift` in C2 `185073d` |
 | four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | not run | `make reset-four-state` in C2 `185073d` |
-| ECO A margin at the normalize stage | 500 ps (200 ps in release 1.0) | 750.4 ps, 166.0 um2 free | | `make eco-margins-dwe_lane` on L10 `fe2b6ed` |
+| ECO A margin at the normalize stage | 500 ps (200 ps in release 1.0) | 750.4 ps, 166.0 um2 free (L10); 755.9 ps, 184.7 um2 free (L11) | | `make eco-margins-dwe_lane` on L10 `fe2b6ed` and on L11 (G1, `88611d6`) |
 | ECO equivalence to the patched RTL | proved | | lane and top proved | C2 `185073d` (EA4, EB4) |
 | ECO disturbance, lane master | 300 cells added or moved | | 69 added, 0 moved, 1 removed | C2 `185073d` (EA3, EA4) |
 | ECO disturbance, top | 300 cells added or moved | | 252 added, 0 moved, 164 removed, 1 resized | C2 `185073d` (EB4) |
-| power at TT on the bench's workload, lane | 21.9 mW (release 1.1) | 25.21 mW, not met | 25.20 mW, not met | C2 `185073d` |
-| power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW, not met | as base | C2 `185073d` |
-| power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW, not met | 133.42 mW, not met | C2 `185073d` |
+| power at TT on the bench's workload, lane | 21.9 mW (release 1.1) | 25.21 mW in C2; **20.81 mW** in L11 | 25.20 mW in C2; **20.82 mW** in EA5 | C2 `185073d`; G1 `88611d6` (L11, EA5) |
+| power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW in C2; **19.99 mW** in S9 | as base | C2 `185073d`; G1 `88611d6` (S9) |
+| power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; not yet measured on the new partitions | 133.42 mW in C2; not yet measured | C2 `185073d` |
 | sign-off verdict (release 1.0 limits) | `SIGNOFF PASS` | lane, setup and top PASS | ECO lane and ECO top PASS | C2 `185073d` (L10, S8, T14, EA4, EB4) |
+| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top not yet run | ECO lane (EA5) PASS, 30 checks; ECO top not yet run | G1 `88611d6` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -82,19 +84,24 @@ how each level reached sign-off is in `runs/history.rst`.
 
 ## Status
 
-Release 1.0 is signed off. Run C2 built commit `185073d` from a clean
-checkout and gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`, `dwe_top`,
-`dwe_lane_eco` and `dwe_top_eco` against the limits of release 1.0, which
-had no power goals. Its RTL was frozen at commit `016c88c`. The project's own checks
-(scan shift, four-state reset, flat timing and check-targets) ran on the base
-revision only.
+Release 1.0 at commit `185073d` is the signed-off release. Run C2 built it
+from a clean checkout and gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`,
+`dwe_top`, `dwe_lane_eco` and `dwe_top_eco` against the limits of release
+1.0, which had no power goals. Every figure in the table above is C2's unless
+its row names run G1.
 
-Release 1.1 is open. Its power goals are not met by the figures of release
-1.0 and stand in `signoff/pending`. Clock gating of the SRAM macros and the
-rebuilt revisions are in progress. The release check of 1.0 (C3) failed on a race
-between the project's checks under `make -j`; it is fixed in `e0d4cbd`
-(`runs/clean_signoff.rst`). The top's
-abstract as an L and the redrawn pictures are also in progress.
+Release 1.1 is open. Its SRAM clock gating (`88611d6`) is built in run G1 of
+the working build, and the lane (20.81 mW), setup (19.99 mW) and the ECO
+lane (20.82 mW) meet their power goals with `SIGNOFF PASS`. The top and the
+ECO top on the new partitions have no sign-off run yet, and no clean
+checkout has built release 1.1. The project's checks now run on the ECO
+revision as well, and on release 1.0's ECO revision flat timing fails by
+33.0 ps at SS on the core reset into the lanes (`signoff/pending`,
+`runs/clean_signoff.rst`); ECO B now buffers its new loads of such a net
+(`e4f7851`). The release check of 1.0 (C3) failed on a race between the
+project's checks under `make -j`, fixed in `e0d4cbd`. The top's abstract is
+an L with a check of its own (`b7bfc30`), and the pictures are redrawn.
+Power and the macros' timing before and after are in `runs/power.rst`.
 
 ## Tools
 
