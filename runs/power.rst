@@ -139,6 +139,13 @@ alone, and no functional bench can see it.
 The ECO lane (EA5) on L11 added 69 cells and moved none, and draws 20.82 mW
 with +33.6 ps of setup and +5.8 ps of hold.
 
+At the top (T15, on L11 and S9) sign-off's ``power`` reads **107.60 mW**
+against 113.0 mW: four lanes at 20.81 mW, setup at 19.99 mW and 4.35 mW of
+the top's own cells, against 4.37 mW in C2
+(``runs/excerpts/power_groups_G1.txt``). This figure is from a run of the
+placement, power and routing checks with ``--record``, beside G1's whole
+sign-off run of the top.
+
 Every check of the three partition runs of G1 passed except two, both of
 them bookkeeping for the new figures. ``goals`` found the power rows of
 ``signoff/pending`` with nothing failing under them, so they were removed.

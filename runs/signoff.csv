@@ -52,7 +52,7 @@ dwe_top,bench_aniso4_pixels_per_kcycle,1000
 dwe_top,bench_aniso4_probes_per_kcycle,4000
 dwe_top,bench_cycles,35620
 dwe_top,bench_hit_pixels_per_kcycle,1000
-dwe_top,cell_area_um2,3137.13
+dwe_top,cell_area_um2,3114.42
 dwe_top,core_area_um2,98033.6
 dwe_top,die_area_um2,100926
 dwe_top,excepted_endpoints,388
@@ -60,11 +60,11 @@ dwe_top,exceptions,18
 dwe_top,hold_slack_ns,0.006158
 dwe_top,max_delays_ns,10.943
 dwe_top,period_ns,0.943
-dwe_top,power_mw,133.385
+dwe_top,power_mw,107.596
 dwe_top,setup_slack_ns,0.0118
 dwe_top,synth_cells,13221
 dwe_top,timed_endpoints,19801
-dwe_top,wire_length_um,315434
+dwe_top,wire_length_um,313033
 dwe_top_eco,bench_aniso4_pixels_per_kcycle,1000
 dwe_top_eco,bench_aniso4_probes_per_kcycle,4000
 dwe_top_eco,bench_cycles,35562
