@@ -203,6 +203,31 @@ ps that the plan now keeps (``make eco-margins-dwe_lane``)::
 
   dwe_lane   normalize    slack 755.9 ps (at least 500), free area 184.7 um2 in 60.5 63.7 101.3 102.3 (at least 40) pass
 
+The top's ECO stage in G1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T15 routed with no marker (8,985, 1,852, 1,475, 80, 5, 4, 4, 0) and its
+first ECO round, which routes every net again, ended at 0 (9,338, 1,914,
+1,496, 58, 2, 2, 0). The second round, on the kept wires, stopped twice on
+DRT-1231 in the router's third pass and passed on its third attempt::
+
+  [WARNING FLW-0051] no access point at u_dispatch.g_entry\[2\].stored\[38\]$_DFF_P_/SI: net9942 routed again, attempt 2
+  [WARNING FLW-0051] no access point at u_dispatch.g_entry\[7\].stored\[46\]$_DFF_P_/SE: net4698 routed again, attempt 3
+
+It then stood at 1,584 markers from its fifth pass to the last (914 M2 and
+650 M1 spacing, 8 M2 shorts), 58 minutes in all. The third round took the
+wires of the nets in that report and routed them to 0 (1,094, 91, 52, 3,
+0), with +30.0 ps of setup and +5.2 ps of hold in the flow's view.
+
+Both flops are dispatcher entries, and the first stands at x = 44.442 um.
+The router's global cells are 0.57 um wide from x = 0. Read from the
+database, its SI pin's M2 shape runs from x = 44.909 to 45.032 um, so the cell line at 45.030 um cuts it 2 nm from its end. This is
+the same geometry as the pin on which ECO B's route stopped in EB2 to EB4
+(``u_dispatch.g_entry[7].stored[50]`` SI). The SE pin's M2 and M1 shapes
+end 11 and 6 nm past the line at 57.000 um. A window whose edge is such a
+line holds a sliver of the pin and none of its access points. The stage
+still answers this by a retry, and the fix at the cause is open.
+
 The next savings by measured share
 ----------------------------------
 
