@@ -244,19 +244,19 @@ a result are marked as not yet run.
      - The gate's enable was first taken a stage early (the tag-hit decision, or a probe or fill beat in the stage before). An isolated probe then opens the edge one cycle early and the reading edge is stopped, so the pixel is wrong. After a tile's 32 beats the last write edge is stopped, so beat 31 is never written while its mask counts it, and stale texels are served.
      - serious
      - The gate's enable is exactly the macro's own enable (``fill_write || read_enable[bank]`` in a lane, ``write_here || read_here`` in setup), both from registers, so the tag-hit decision keeps its whole cycle.
-     - bench runs on RTL and on the gate-level netlists (at one pixel per cycle a lane receives one footprint in four cycles, so probes are isolated, and every fill ends with beat 31); the lane's setup timing at the gates' enables
+     - bench runs on RTL and on the gate-level netlists (at one pixel per cycle a lane receives one footprint in four cycles, so probes are isolated, and every fill ends with beat 31): ``make bench`` and sign-off's gate-level runs of L11 and S9, 22 of 22 each; setup slack at the gates' enables at SS, +406.0 ps in L11 and +265.0 ps in S9 (``runs/power.rst``)
    * - P2
      - With lanes at 21.95 mW and setup at 20.95 mW, each under goals of 22.0 and 21.0 mW, the top comes to 113.12 mW against 113.0 mW.
      - moderate
      - The lane's goal is 21.9 mW (4 x 21.9 + 21.0 + 4.4 = 113.0).
-     - the ``power_mw`` goals of the three levels, in one sign-off run of each
+     - the ``power_mw`` goals of the three levels, in one sign-off run of each: L11 20.81 mW and S9 19.99 mW (SIGNOFF PASS), T15 107.60 mW (G1)
    * - P3
      - The ECO A reserve of 200 ps rested on an estimate of 190 ps, and the ECO A runs took 446 to 461 ps. Sizing or Vt recovery that leaves 400 ps at the normalize stage passes the old rule and leaves ECO A about 46 ps short.
      - moderate
      - At least 500 ps at the normalize stage in the rebuilt base, and its cones kept out of sizing and Vt recovery.
-     - ``make eco-margins`` on the rebuilt lane (needs 500 ps) and the ECO A run on it
+     - ``make eco-margins`` on the rebuilt lane (needs 500 ps; 755.9 ps on L11) and the ECO A run on it (EA5, SIGNOFF PASS)
    * - P4
      - The plan said the macros are disabled in scan shift. With SE on ``scan_en`` every gate is open in shift and the enables come from scan flops, so shift writes the banks.
      - moderate
      - The plan and the interface document state that the SRAM contents are lost in shift and that a core reset invalidates every tag before any read.
-     - the four-state reset simulation (every control output known after reset from an unknown start); sign-off's gate-level runs from random starts
+     - the four-state reset simulation (every control output known after reset from an unknown start; on G1's ECO revision 5, 3 and 6 outputs known); sign-off's gate-level runs from random starts (L11, S9)
