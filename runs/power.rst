@@ -142,9 +142,19 @@ with +33.6 ps of setup and +5.8 ps of hold.
 At the top (T15, on L11 and S9) sign-off's ``power`` reads **107.60 mW**
 against 113.0 mW: four lanes at 20.81 mW, setup at 19.99 mW and 4.35 mW of
 the top's own cells, against 4.37 mW in C2
-(``runs/excerpts/power_groups_G1.txt``). This figure is from a run of the
-placement, power and routing checks with ``--record``, beside G1's whole
-sign-off run of the top.
+(``runs/excerpts/power_groups_G1.txt``). G1's whole sign-off run of the top read the same
+107.60 mW, +29.9 ps of setup, +5.2 ps of hold and 1.81% of IR drop, and
+passed 29 checks. Its ``levels`` check failed, because it reads the
+partitions' runs in ``build/signoff``, which were G1's first runs and said
+FAIL for the bookkeeping above (``runs/excerpts/signoff_T15.txt``). The
+top is therefore not yet signed off.
+
+The ECO top (EB5) added 254 cells, removed 164 and moved none. ECO B's
+functional ECO gave four frozen nets a buffer for their new loads, the core
+reset among them. Its route met no DRT-1231 (1,062, 760, 747, 2, 0 markers,
+then 547, 479, 479, 0 in its ECO round). A run of the placement, power and
+routing checks reads 107.69 mW. Its whole sign-off run had not finished at
+the end of the session.
 
 Every check of the three partition runs of G1 passed except two, both of
 them bookkeeping for the new figures. ``goals`` found the power rows of

@@ -511,6 +511,26 @@ row says so).
      - 0
      - 69 cells added, 0 moved
      - ``runs/power.rst``, ``runs/excerpts/signoff_EA5.txt``
+   * - T15
+     - ``dwe_top``
+     - the top on L11 and S9, in make signoff G1
+     - final, whole sign-off run: 29 checks pass; ``levels`` fails because G1's first runs of L11 and S9 in ``build/signoff`` say FAIL (their pending power rows and unrecorded figures), though their runs again pass
+     - +30.0 (ECO stage); +29.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router markers (8,985, 1,852, 1,475, 80, 5, 4, 4, 0); ECO rounds 9,338 to 0; 2,453 to 1,584 after DRT-1231 twice; 1,094 to 0
+     - ``runs/power.rst``, ``runs/excerpts/signoff_T15.txt``; power 107.60 mW, IR 1.81%, clock skew 138.4 ps
+   * - EB5
+     - ``dwe_top_eco``
+     - ECO B on T15 by its script, with a buffer for the new loads of a frozen net that takes eight or more (``e4f7851``), in make signoff G1
+     - final; whole sign-off run not finished in this session
+     - not read
+     - not read
+     - not read
+     - 0
+     - functional route 1,062, 760, 747, 2, 0 (no DRT-1231); ECO round 547, 479, 479, 0
+     - 254 cells added, 164 removed, 0 moved, 0 resized; power 107.69 mW (power run); scan shift and four-state reset pass (``runs/excerpts/checks_eco_G1.txt``)
    * - C3
      - both revisions, every level
      - release check of 1.0: C2's ``make signoff`` in a clean clone of ``5ec79cb``, 4 h 57 min

@@ -69,7 +69,7 @@ dwe_top_eco,bench_aniso4_pixels_per_kcycle,1000
 dwe_top_eco,bench_aniso4_probes_per_kcycle,4000
 dwe_top_eco,bench_cycles,35562
 dwe_top_eco,bench_hit_pixels_per_kcycle,1000
-dwe_top_eco,cell_area_um2,3146.98
+dwe_top_eco,cell_area_um2,3124.22
 dwe_top_eco,core_area_um2,98033.6
 dwe_top_eco,die_area_um2,100926
 dwe_top_eco,eco_cells_added_or_moved,252
@@ -78,8 +78,8 @@ dwe_top_eco,exceptions,18
 dwe_top_eco,hold_slack_ns,0.006258
 dwe_top_eco,max_delays_ns,10.943
 dwe_top_eco,period_ns,0.943
-dwe_top_eco,power_mw,133.419
+dwe_top_eco,power_mw,107.69
 dwe_top_eco,setup_slack_ns,0.012046
 dwe_top_eco,synth_cells,13676
 dwe_top_eco,timed_endpoints,19801
-dwe_top_eco,wire_length_um,319375
+dwe_top_eco,wire_length_um,313873
