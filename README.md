@@ -74,9 +74,9 @@ base revision's setup partition unchanged.
 | ECO disturbance, top | 300 cells added or moved | | 252 added, 0 moved, 164 removed, 1 resized | C2 `185073d` (EB4) |
 | power at TT on the bench's workload, lane | 21.9 mW (release 1.1) | 25.21 mW in C2; **20.81 mW** in L11 | 25.20 mW in C2; **20.82 mW** in EA5 | C2 `185073d`; G1 `88611d6` (L11, EA5) |
 | power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW in C2; **19.99 mW** in S9 | as base | C2 `185073d`; G1 `88611d6` (S9) |
-| power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; not yet measured on the new partitions | 133.42 mW in C2; not yet measured | C2 `185073d` |
+| power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; **107.60 mW** in T15 | 133.42 mW in C2; **107.69 mW** in EB5 (power run) | C2 `185073d`; G1 `88611d6`, ECO B `e4f7851` (T15, EB5) |
 | sign-off verdict (release 1.0 limits) | `SIGNOFF PASS` | lane, setup and top PASS | ECO lane and ECO top PASS | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top not yet run | ECO lane (EA5) PASS, 30 checks; ECO top not yet run | G1 `88611d6` |
+| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) run not finished | G1 `88611d6` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -92,9 +92,11 @@ its row names run G1.
 
 Release 1.1 is open. Its SRAM clock gating (`88611d6`) is built in run G1 of
 the working build, and the lane (20.81 mW), setup (19.99 mW) and the ECO
-lane (20.82 mW) meet their power goals with `SIGNOFF PASS`. The top and the
-ECO top on the new partitions have no sign-off run yet, and no clean
-checkout has built release 1.1. The project's checks now run on the ECO
+lane (20.82 mW) meet their power goals with `SIGNOFF PASS`. The top on them
+draws 107.60 mW and passes 29 of its checks with +29.9 ps of setup, but its
+`levels` check failed on the partitions' first G1 runs, which said FAIL
+only for their pending power rows and unrecorded figures. The ECO top's
+run did not finish, and no clean checkout has built release 1.1. The project's checks now run on the ECO
 revision as well, and on release 1.0's ECO revision flat timing fails by
 33.0 ps at SS on the core reset into the lanes (`signoff/pending`,
 `runs/clean_signoff.rst`); ECO B now buffers its new loads of such a net
