@@ -152,9 +152,15 @@ top is therefore not yet signed off.
 The ECO top (EB5) added 254 cells, removed 164 and moved none. ECO B's
 functional ECO gave four frozen nets a buffer for their new loads, the core
 reset among them. Its route met no DRT-1231 (1,062, 760, 747, 2, 0 markers,
-then 547, 479, 479, 0 in its ECO round). A run of the placement, power and
-routing checks reads 107.69 mW. Its whole sign-off run had not finished at
-the end of the session.
+then 547, 479, 479, 0 in its ECO round). Its whole sign-off run read 107.69 mW, +29.7 ps of
+setup and +4.2 ps of hold, and passed 30 checks. It failed ``levels`` for
+the same reason as the top (``runs/excerpts/signoff_EB5.txt``).
+
+G1's project checks pass on the base revision: scan shift (2, 2 and 12
+chains), the four-state reset, and flat timing at +23.4 ps of setup at SS
+and +1.2 ps of hold at FF (``runs/excerpts/flat_timing_G1.txt``). The core
+reset into ``u_lane3`` keeps +58.8 ps flat, against +43.1 ps in C2. Scan
+shift and the four-state reset also pass on the ECO revision.
 
 Every check of the three partition runs of G1 passed except two, both of
 them bookkeeping for the new figures. ``goals`` found the power rows of

@@ -514,7 +514,7 @@ row says so).
    * - T15
      - ``dwe_top``
      - the top on L11 and S9, in make signoff G1
-     - final, whole sign-off run: 29 checks pass; ``levels`` fails because G1's first runs of L11 and S9 in ``build/signoff`` say FAIL (their pending power rows and unrecorded figures), though their runs again pass
+     - final, whole sign-off run: 29 checks pass; ``levels`` fails because G1's first runs of L11 and S9 in ``build/signoff`` say FAIL (their pending power rows and unrecorded figures), though their runs again pass; flat timing +23.4 ps (SS) and +1.2 ps (FF), scan shift and four-state reset pass
      - +30.0 (ECO stage); +29.9 (sign-off)
      - 0
      - +5.2 (sign-off)
@@ -524,13 +524,13 @@ row says so).
    * - EB5
      - ``dwe_top_eco``
      - ECO B on T15 by its script, with a buffer for the new loads of a frozen net that takes eight or more (``e4f7851``), in make signoff G1
-     - final; whole sign-off run not finished in this session
-     - not read
-     - not read
-     - not read
+     - final, whole sign-off run: 30 checks pass; ``levels`` fails on the first G1 runs of EA5 and S9, as T15's
+     - +29.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
      - 0
      - functional route 1,062, 760, 747, 2, 0 (no DRT-1231); ECO round 547, 479, 479, 0
-     - 254 cells added, 164 removed, 0 moved, 0 resized; power 107.69 mW (power run); scan shift and four-state reset pass (``runs/excerpts/checks_eco_G1.txt``)
+     - 254 cells added, 164 removed, 0 moved, 0 resized; power 107.69 mW; scan shift and four-state reset pass (``runs/excerpts/checks_eco_G1.txt``, ``runs/excerpts/signoff_EB5.txt``)
    * - C3
      - both revisions, every level
      - release check of 1.0: C2's ``make signoff`` in a clean clone of ``5ec79cb``, 4 h 57 min

@@ -76,7 +76,7 @@ base revision's setup partition unchanged.
 | power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW in C2; **19.99 mW** in S9 | as base | C2 `185073d`; G1 `88611d6` (S9) |
 | power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; **107.60 mW** in T15 | 133.42 mW in C2; **107.69 mW** in EB5 (power run) | C2 `185073d`; G1 `88611d6`, ECO B `e4f7851` (T15, EB5) |
 | sign-off verdict (release 1.0 limits) | `SIGNOFF PASS` | lane, setup and top PASS | ECO lane and ECO top PASS | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) run not finished | G1 `88611d6` |
+| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) 30 checks pass, `levels` fails as the top's | G1 `88611d6` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -95,8 +95,9 @@ the working build, and the lane (20.81 mW), setup (19.99 mW) and the ECO
 lane (20.82 mW) meet their power goals with `SIGNOFF PASS`. The top on them
 draws 107.60 mW and passes 29 of its checks with +29.9 ps of setup, but its
 `levels` check failed on the partitions' first G1 runs, which said FAIL
-only for their pending power rows and unrecorded figures. The ECO top's
-run did not finish, and no clean checkout has built release 1.1. The project's checks now run on the ECO
+only for their pending power rows and unrecorded figures. The ECO top
+(107.69 mW) passes 30 checks and fails `levels` for the same reason. No
+clean checkout has built release 1.1. The project's checks now run on the ECO
 revision as well, and on release 1.0's ECO revision flat timing fails by
 33.0 ps at SS on the core reset into the lanes (`signoff/pending`,
 `runs/clean_signoff.rst`); ECO B now buffers its new loads of such a net
