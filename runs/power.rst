@@ -163,8 +163,8 @@ reset into ``u_lane3`` keeps +58.8 ps flat, against +43.1 ps in C2. Scan
 shift and the four-state reset also pass on the ECO revision. Its flat
 timing (``make flat-timing-eco``) passes in the functional mode at SS, with
 the core reset into ``u_lane3`` still its worst path at +2.8 ps, at FF
-(+1.2 ps hold) and in shift mode at SS. The shift-mode session at FF had not
-finished when the session ended (``runs/excerpts/checks_eco_G1.txt``).
+(+1.2 ps hold) and in shift mode at both corners
+(``runs/excerpts/checks_eco_G1.txt``).
 
 Every check of the three partition runs of G1 passed except two, both of
 them bookkeeping for the new figures. ``goals`` found the power rows of

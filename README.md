@@ -98,8 +98,8 @@ draws 107.60 mW and passes 29 of its checks with +29.9 ps of setup, but its
 only for their pending power rows and unrecorded figures. The ECO top
 (107.69 mW) passes 30 checks and fails `levels` for the same reason. On
 G1 the project's checks pass on the base revision (flat timing +23.4 ps),
-and on the ECO revision scan shift, reset and three of the four flat
-timing sessions pass. No clean checkout has built release 1.1. The project's checks now run on the ECO
+and on the ECO revision (flat timing +2.8 ps on the core reset into a
+lane). No clean checkout has built release 1.1. The project's checks now run on the ECO
 revision as well, and on release 1.0's ECO revision flat timing fails by
 33.0 ps at SS on the core reset into the lanes (`signoff/pending`,
 `runs/clean_signoff.rst`); ECO B now buffers its new loads of such a net
