@@ -101,9 +101,11 @@ The ECO top's own sign-off passes (+12.0 ps), since it reads the view. The
 base revision keeps +43.1 ps flat. ``make signoff`` now runs the same checks on
 the ECO revision as one more step (``signoff-checks-eco``), and the miss
 stands in ``signoff/pending`` until a run of the ECO revision passes it.
-The fix needs the reset path to the lanes kept clear of ECO B's loads (a
-buffer of its own for the new cones' reset) or the lane's view to depend on
-the slew at ``rst_n``; neither is made yet.
+ECO B now gives the new loads of a frozen net with eight or more of them a
+buffer of their own (``e4f7851``). On G1's ECO revision flat timing passes,
+with +2.8 ps on the same path (``runs/power.rst``), so the row is removed.
+The lane view's scalar ``rst_n`` constraint is unchanged, and the margin is
+thin.
 
 C2, the release run
 -------------------
