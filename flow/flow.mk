@@ -42,7 +42,7 @@ $(call stamp,$(FLOW_BUILD)/$(1)/4_clock.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256
 $(call stamp,$(FLOW_BUILD)/$(1)/5_route.sha256,$(FLOW_BUILD)/$(1)/4_clock.sha256 flow/common/route.tcl \
   $(wildcard flow/$(1)/route_options.tcl))
 $(call stamp,$(FLOW_BUILD)/$(1)/5_3_eco.sha256,$(FLOW_BUILD)/$(1)/5_route.sha256 flow/common/eco_extract.tcl flow/common/eco.tcl \
-  $(wildcard flow/$(1)/eco_options.tcl))
+  flow/common/sliver_pins.tcl $(wildcard flow/$(1)/eco_options.tcl))
 $(call stamp,$(FLOW_BUILD)/$(1)/6_final.sha256,$(FLOW_BUILD)/$(1)/5_3_eco.sha256 flow/common/final.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/image.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/image.tcl)
 $(call stamp,$(FLOW_BUILD)/$(1)/report.sha256,$(FLOW_BUILD)/$(1)/3_place.sha256 flow/common/report.tcl)

@@ -245,8 +245,9 @@ database, its SI pin's M2 shape runs from x = 44.909 to 45.032 um, so the cell l
 the same geometry as the pin on which ECO B's route stopped in EB2 to EB4
 (``u_dispatch.g_entry[7].stored[50]`` SI). The SE pin's M2 and M1 shapes
 end 11 and 6 nm past the line at 57.000 um. A window whose edge is such a
-line holds a sliver of the pin and none of its access points. The stage
-still answers this by a retry, and the fix at the cause is open.
+line holds a sliver of the pin and none of its access points. The cause
+and its fix, after G1, are in runs/top_routing.rst, "DRT-1231 at its cause
+(D1)".
 
 The next savings by measured share
 ----------------------------------

@@ -542,3 +542,13 @@ row says so).
      - as C2
      - ``runs/clean_signoff.rst`` (cause and fix: one ``gate-sim-cells`` target; ``runs/excerpts/checks_parallel.txt``)
 
+   * - D1
+     - ``dwe_top``
+     - G1's round 2 of the top's ECO stage again, on a copy of its input, with the nets joined to a pin beyond a cell line routed from their guides (``flow/common/sliver_pins.tcl``), 6 router threads beside C4
+     - ECO round 2 only: one attempt, no DRT-1231 (G1: two); 85 nets of cut pins lost their wires
+     - +29.78 (flow, after the route; G1 +29.79)
+     - 0
+     - +0.20 (flow; G1 +0.19)
+     - 0
+     - 1,058, 815, 819, 3, 0 markers in 46 min (G1: 1,584 to its last pass, 58 min at 12 threads)
+     - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../$::env(DESIGN)/setup.tcl
 source $flow_dir/common/clock_procs.tcl
+source $flow_dir/common/sliver_pins.tcl
 # A level's options for this stage alone stand in flow/LEVEL/eco_options.tcl,
 # so that setting one redoes this stage and not the stages before it.
 if {[file exists $flow_dir/$design/eco_options.tcl]} {
@@ -378,6 +379,23 @@ if {[file exists $results/reports/$eco_drc_input.rpt]} {
     }
   }
   close $channel
+}
+
+# PINS CUT BY A CELL LINE
+# When the route runs, the nets whose kept wires join their pin beyond a
+# global-routing cell line, where the pin has no access point, lose their
+# wires too (flow/common/sliver_pins.tcl): each such wire end is a DRT-1231 in
+# the pass whose windows have their edge on that line (G1's round 2: 86 such
+# pins, the two that stopped it among them).
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" \
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+if {$unwired > 0} {
+  incr rerouted [llength [sliver_pin_reroute]]
 }
 
 # A pass of the router visits every tile, however few nets changed, so it

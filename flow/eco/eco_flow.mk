@@ -38,7 +38,7 @@ $(ECO_BUILD)/$(1)/1_synth.v: $(ECO_BUILD)/$(1)/rtl.sha256 $$(SYNTH_LIBERTY) $$(S
 	mv $$@.tmp $$@
 
 $(ECO_BUILD)/$(1)/$(ECO_FUNCTIONAL_$(1)).odb: $(ECO_FROZEN)/$(1)/6_final.odb $(ECO_FROZEN)/$(1)/1_synth.v \
-    $(ECO_BUILD)/$(1)/1_synth.v flow/eco/functional_eco.tcl $$(wildcard flow/$(1)/functional_eco_options.tcl) \
+    $(ECO_BUILD)/$(1)/1_synth.v flow/eco/functional_eco.tcl flow/common/sliver_pins.tcl $$(wildcard flow/$(1)/functional_eco_options.tcl) \
     $$(ECO_VIEWS_$(1))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	BUILD_DIR=$(ECO_BUILD) FROZEN_DIR=$(ECO_FROZEN) SDC_DIR=$$(FLOW_SDC) DESIGN=$(1) ROUTE_THREADS=$$(ROUTE_THREADS) \
@@ -79,7 +79,8 @@ $(foreach level,dwe_lane dwe_top,$(eval $(call eco_level,$(level))))
 
 # The top's round keeps the frozen clock tree ([frozen] keep), so it adds no
 # clock leaf buffer.
-$(ECO_BUILD)/dwe_top/5_3_eco.odb: $(ECO_BUILD)/dwe_top/5_3_eco_f.odb flow/common/eco.tcl flow/dwe_top/eco_options.tcl
+$(ECO_BUILD)/dwe_top/5_3_eco.odb: $(ECO_BUILD)/dwe_top/5_3_eco_f.odb flow/common/eco.tcl flow/common/sliver_pins.tcl \
+    flow/dwe_top/eco_options.tcl
 	BUILD_DIR=$(ECO_BUILD) SDC_DIR=$(FLOW_SDC) SCAN_DIR=$(FLOW_SCAN) DESIGN=dwe_top ROUTE_THREADS=$(ROUTE_THREADS) \
 	ECO_ROUND=2 ECO_INPUT=5_3_eco_f ECO_INPUT_SPEF=5_3_eco_f_output ECO_OUTPUT=5_3_eco ECO_KEEP_CLOCK_TREE=1 \
 	/usr/bin/time -f "5_3_eco.odb %e s" -o $(@D)/reports/5_3_eco.odb.time \

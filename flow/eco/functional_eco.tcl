@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../$::env(DESIGN)/setup.tcl
 source $flow_dir/common/clock_procs.tcl
+source $flow_dir/common/sliver_pins.tcl
 # A level's options for this script alone stand in
 # flow/LEVEL/functional_eco_options.tcl (threads, padding of the new cells,
 # the route's retries). Without them the script runs as for ECO A.
@@ -1000,6 +1001,12 @@ foreach name [lsort -unique $touched] {
   }
 }
 utl::info FLW 95 "[llength $rerouted] nets routed again"
+# Frozen nets whose kept wires join their pin beyond a global-routing cell
+# line, where the pin has no access point, lose their wires too
+# (flow/common/sliver_pins.tcl). In EB2 to EB4 the route stopped in its third
+# pass on one such pin, u_dispatch.g_entry[7].stored[50] SI, cut 2 nm from its
+# end by the line at x = 45.030 um.
+set rerouted [lsort -unique [concat $rerouted [sliver_pin_reroute]]]
 global_route -end_incremental
 
 # The router can stop on a pin that it finds no access point for, on a net
