@@ -552,3 +552,13 @@ row says so).
      - 0
      - 1,058, 815, 819, 3, 0 markers in 46 min (G1: 1,584 to its last pass, 58 min at 12 threads)
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - D2
+     - ``dwe_top_eco``
+     - ECO B's functional ECO with the cut-pin nets routed from their guides, on G1's T15 in a scratch folder, 4 router threads beside C4
+     - functional route only: one attempt, no DRT-1231; 85 frozen nets of cut pins lost their wires beside the ECO's 348
+     - changed endpoints +252.1 after the route (as EB5)
+     - 0
+     - changed endpoints +25.4 (as EB5)
+     - 0
+     - 1,270, 791, 768, 5, 0 markers (EB5: 1,062, 760, 747, 2, 0); 70 min
+     - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
