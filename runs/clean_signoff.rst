@@ -1,6 +1,38 @@
 Clean-checkout sign-off runs
 ============================
 
+C4, the release run of 1.1 at ``9fc6c87`` (unfinished at the stop)
+-------------------------------------------------------------------
+
+C4 is ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
+signoff`` in a fresh clone of ``9fc6c87`` with an empty build folder and no
+``../shared`` beside it (so sign-off's ``lock`` check is not applicable),
+started at 03:59 UTC on 2026-12-27. It ran beside the runs D1, D2 and D3 of
+the DRT-1231 fix (``runs/top_routing.rst``), which slowed its partitions by
+about 40 minutes. The session's stop ends it; at the stop, at 09:50 UTC, the top's sign-off run was in progress and ECO B's
+functional route (09:17, 1,062, 760, 747, 2, 0 markers and no DRT-1231, as
+EB5) had been followed by its round; the ECO top's run and the project's
+checks had not started.
+
+What it repeated, figure for figure (``runs/excerpts/signoff_C4.txt``):
+
+- ``dwe_lane``: **SIGNOFF PASS**, 28 checks, 20.81 mW, +33.8 ps setup at SS,
+  +5.6 ps hold at FF, IR 0.246%, as L11.
+- ``dwe_setup``: **SIGNOFF PASS**, 28 checks, 19.99 mW, +23.4 and +1.2 ps,
+  IR 0.288%, as S9.
+- ``dwe_lane_eco``: **SIGNOFF PASS**, 29 checks, 20.82 mW, +33.6 and +5.8 ps,
+  as EA5.
+- The top's layout: detailed route 8,985, 1,852, 1,475, 80, 5, 4, 4, 0
+  markers, as T15. The ECO stage's round 2 stopped on DRT-1231 at the same
+  two dispatcher scan pins as G1's and ended at 1,584 markers; round 3
+  routed to 0 with +30.04 ps of setup and +5.21 ps of hold in the flow's
+  view, as T15. The final database was written at 08:38.
+
+Since C4's commit, the ECO routes take the wires of nets joined to a pin
+beyond a global-routing cell line (``39008ae``), which changes the ECO
+stages of every level. Release 1.1 is therefore to be marked on a clean run
+of a commit that holds that fix, not on C4.
+
 C3, the release check of 1.0 (failed)
 -------------------------------------
 

@@ -562,3 +562,23 @@ row says so).
      - 0
      - 1,270, 791, 768, 5, 0 markers (EB5: 1,062, 760, 747, 2, 0); 70 min
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - D3
+     - ``dwe_lane``, ``dwe_setup``
+     - the partitions' ECO stage with the cut-pin nets routed from their guides, on copies of L11's and S9's routed databases, 4 router threads beside C4
+     - lane: 49 nets of cut pins lost their wires; route 452, 198, 198, 0 markers in 27 min (L11: 198 markers from its sixth pass to its 32nd, one an M2 short). Setup: 175 nets of cut pins lost their wires, then every net as always; 6,636, 765, 417, 14, 1, 1, 0 markers, S9's exactly, +23.36 and +1.16 ps (60 min)
+     - lane +33.75 (flow; L11 +33.75)
+     - 0
+     - lane +5.58 (flow; L11 +5.59)
+     - 0
+     - lane 0 markers after the ECO stage
+     - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - C4
+     - both revisions, every level
+     - release run of 1.1: ``make signoff`` in a clean clone of ``9fc6c87`` (12 router and sign-off threads, 4 beside a layout), from 03:59 UTC, beside D1 to D3
+     - **unfinished at the stop**: ``dwe_lane``, ``dwe_setup``, ``dwe_lane_eco`` **SIGNOFF PASS** with L11's, S9's and EA5's figures; the top's layout repeated T15's (DRT-1231 twice in round 2); ECO B's functional route repeated EB5's; the top's and ECO top's sign-off runs and the project's checks unfinished
+     - +33.8, +23.4, +33.6 (sign-off); top +30.04 (flow)
+     - 0
+     - +5.6, +1.2, +5.8 (sign-off); top +5.21 (flow)
+     - 0
+     - every finished level repeats G1
+     - ``runs/clean_signoff.rst``, ``runs/excerpts/signoff_C4.txt``

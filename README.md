@@ -54,7 +54,7 @@ base revision's setup partition unchanged.
 | lane setup and hold slack, extracted | 0 | +27.6 ps (SS), +6.3 ps (FF) | +27.8 ps, +6.6 ps | C2 `185073d` (L10, EA4) |
 | setup partition setup and hold slack, extracted | 0 | +24.5 ps (SS), +3.9 ps (FF) | as base | C2 `185073d` (S8) |
 | top setup and hold slack, extracted | 0 | +11.8 ps (SS), +6.2 ps (FF) | +12.0 ps, +6.3 ps | C2 `185073d` (T14, EB4) |
-| flat setup and hold slack across the levels | 0 | +11.8 ps (SS), +3.9 ps (FF) | not run | `make flat-timing` in C2 `185073d` (L10, S8, T14) |
+| flat setup and hold slack across the levels | 0 | +11.8 ps (SS), +3.9 ps (FF) in C2; +23.4 ps, +1.2 ps in G1 | fails by 33.0 ps at SS in C2 (core reset into lane 3); +2.8 ps, +1.2 ps in G1 | `make flat-timing` in C2 `185073d` (L10, S8, T14); `make flat-timing`, `make flat-timing-eco` in G1 `88611d6`, ECO B `e4f7851` |
 | static IR drop, lane / setup | 0.5% | 0.31% / 0.38% | 0.31% / as base | C2 `185073d` (L10, S8, EA4) |
 | static IR drop, top | 2.5% (3.0% over the levels) | 2.19% (2.57% with a partition's) | 2.19% (sum not run) | C2 `185073d` (T14, EB4), check-targets |
 | port-register skew (SS), lane / setup / top | 47.1 ps | 28.1 ps / 22.0 ps / 31.7 ps | passes, figure not recorded | C2 `185073d` (L10, S8, T14, EA4, EB4) |
@@ -90,23 +90,31 @@ from a clean checkout and gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`,
 1.0, which had no power goals. Every figure in the table above is C2's unless
 its row names run G1.
 
-Release 1.1 is open. Its SRAM clock gating (`88611d6`) is built in run G1 of
-the working build, and the lane (20.81 mW), setup (19.99 mW) and the ECO
-lane (20.82 mW) meet their power goals with `SIGNOFF PASS`. The top on them
-draws 107.60 mW and passes 29 of its checks with +29.9 ps of setup, but its
-`levels` check failed on the partitions' first G1 runs, which said FAIL
-only for their pending power rows and unrecorded figures. The ECO top
-(107.69 mW) passes 30 checks and fails `levels` for the same reason. On
-G1 the project's checks pass on the base revision (flat timing +23.4 ps),
-and on the ECO revision (flat timing +2.8 ps on the core reset into a
-lane). No clean checkout has built release 1.1. The project's checks now run on the ECO
-revision as well, and on release 1.0's ECO revision flat timing fails by
-33.0 ps at SS on the core reset into the lanes (`signoff/pending`,
-`runs/clean_signoff.rst`); ECO B now buffers its new loads of such a net
-(`e4f7851`). The release check of 1.0 (C3) failed on a race between the
-project's checks under `make -j`, fixed in `e0d4cbd`. The top's abstract is
-an L with a check of its own (`b7bfc30`), and the pictures are redrawn.
-Power and the macros' timing before and after are in `runs/power.rst`.
+Release 1.1 is open. What stands:
+
+- **Built in the working build (G1):** the SRAM clock gating (`88611d6`) and
+  ECO B's buffer for a frozen net's new loads (`e4f7851`). The lane (20.81
+  mW), setup (19.99 mW) and the ECO lane (20.82 mW) meet their power goals
+  with `SIGNOFF PASS`. The top (107.60 mW) and the ECO top (107.69 mW) pass
+  29 and 30 checks and fail only `levels`, which read the partitions' first
+  G1 runs (FAIL then only for pending power rows and unrecorded figures).
+  The project's checks pass on both revisions, and `make views` builds both
+  with the L abstract and its check passing (`runs/excerpts/views_G1.txt`).
+- **Clean checkout (C4, `9fc6c87`):** `dwe_lane`, `dwe_setup` and `dwe_lane_eco` give `SIGNOFF PASS` with G1's figures, and the top's layout and ECO B's functional route repeat T15's and EB5's marker for marker. The top's and the ECO top's sign-off runs and the project's checks had not finished when this session stopped, which ends the run (`runs/clean_signoff.rst`).
+- **After C4:** the ECO routes take the wires of nets that join their pin
+  beyond a global-routing cell line before they route (`39008ae`), the cause
+  of the DRT-1231 stops at dispatcher scan pins. Shown on the top's ECO round
+  2 (D1: one attempt and 0 markers, where G1 and C4 stopped twice), on
+  ECO B's route (D2) and on the partitions' ECO stages (D3: the lane ends at
+  0 markers where L11 kept 198, setup as S9); not yet in a whole run
+  (`runs/top_routing.rst`).
+- **Open:** one clean `make signoff` of the current commit with `SIGNOFF
+  PASS` at all five levels, then `make views` on it and the release mark.
+  doc/integration.rst still gives release 1.0's figures.
+
+The release check of 1.0 (C3) failed on a race between the project's checks
+under `make -j`, fixed in `e0d4cbd`. Power and the macros' timing before and
+after the gating are in `runs/power.rst`.
 
 ## Tools
 
