@@ -83,7 +83,8 @@
       "+test=frames",
       "+test=config",
       "+test=clamp",
-      "+test=lane_stall"
+      "+test=lane_stall",
+      "+test=fabric_reset_status"
     ],
     "timescale": "1ns/1ps"
   },

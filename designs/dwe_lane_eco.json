@@ -80,7 +80,8 @@
       "+test=frames +pixel_root=tests/cases/eco/",
       "+test=config +pixel_root=tests/cases/eco/",
       "+test=clamp +pixel_root=tests/cases/eco/",
-      "+test=lane_stall +pixel_root=tests/cases/eco/"
+      "+test=lane_stall +pixel_root=tests/cases/eco/",
+      "+test=fabric_reset_status +pixel_root=tests/cases/eco/"
     ],
     "timescale": "1ns/1ps",
     "instance": "u_bench.dut.u_lane0"

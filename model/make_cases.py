@@ -213,6 +213,8 @@ def build_cases():
         Case("sweep", 8, 3, 4096, 4096, 5, sweep_nodes(),
              [isotropic_above_level_0(), saturated_both_ways(), levels_include(0, 1, 4, 5)]),
         Case("single", 1, 1, 48, 48, 2, single_nodes(), [minor_clamped()], zero_size=True),
+        Case("tiny", 1, 1, 16, 16, 0, node_grid(1, 1, affine(0.0, 0.0, ((1, 0), (0, 1)))),
+             [all_n(1), tiles_at_most(1)]),
     ]
     return cases
 

@@ -1,7 +1,8 @@
 // Destination side of a four-phase handshake that captures the source snapshot.
 module dwe_cross_receive #(
-  parameter int               WIDTH       = 32,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int               WIDTH        = 32,
+  parameter logic [WIDTH-1:0] RESET_VALUE  = '0,
+  parameter logic             ACK_IN_RESET = 1'b0   // acknowledge held in reset
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,9 +26,12 @@ module dwe_cross_receive #(
 
   assign capture = req_synced & !ack;
 
+  // With ACK_IN_RESET = 1 the source drops a request raised before this
+  // side's reset and loads no snapshot until the reset ends, so no snapshot
+  // from before the reset is captured after it.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ack <= 1'b0;
+      ack <= ACK_IN_RESET;
     else
       ack <= req_synced;
   end

@@ -509,8 +509,11 @@ module dwe_top
     .in_flight ()
   );
 
+  // A fabric reset acknowledges the core's requests, so that reads give the
+  // reset value until a snapshot taken after the fabric reset arrives.
   dwe_cross_receive #(
-    .WIDTH ($bits(dwe_status_t))
+    .WIDTH        ($bits(dwe_status_t)),
+    .ACK_IN_RESET (1'b1)
   ) u_status_receive (
     .clk      (hclk),
     .rst_n    (hresetn),

@@ -12,7 +12,7 @@ TOP_UNITS = ['dwe_top', 'dwe_reset_control', 'dwe_dispatch', 'dwe_dispatch_selec
              'dwe_miss_arbiter', 'dwe_fill_distribute', 'dwe_frame_control', 'dwe_ahb_regs',
              'dwe_cross_send', 'dwe_cross_receive', 'dwe_spine_register', 'dwe_spine_flags']
 RUNS = ['workload', 'misses', 'core_reset', 'fabric_reset', 'both_resets', 'late_fill', 'rotated',
-        'frames', 'config', 'clamp', 'lane_stall']
+        'frames', 'config', 'clamp', 'lane_stall', 'fabric_reset_status']
 
 rtl = sorted(glob.glob('rtl/*.sv'))
 others = [f for f in rtl if f not in PACKAGES]

@@ -18,6 +18,10 @@ module dwe_tb;
   localparam int SLOTS = 6;
   localparam longint STALL_LIMIT = 20000;     // cycles with no transfer on any core port
   localparam int STATUS_LIMIT = 4000;         // hclk cycles for a status change to show
+  localparam real STATUS_AGE_NS = 100.0;      // oldest status that a read may return
+  localparam int STATUS_RESET_CYCLES = 10000;
+  localparam int STATUS_READS = 40;
+  localparam real HCLK_NS = 2.5;
   localparam int HIT_PIXELS_GOAL = 990;       // per 1000 cycles, one pixel per cycle from setup
   localparam int ANISO4_PIXELS_GOAL = 990;
   localparam int ANISO4_PROBES_GOAL = 3960;
@@ -732,6 +736,68 @@ module dwe_tb;
     end
   endtask
 
+  function automatic int frames_ended_by(realtime moment);
+    int count;
+    count = 0;
+    foreach (u_sink.frame_end_time[k]) begin
+      if (u_sink.frame_end_time[k] <= moment) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic test_fabric_reset_status();
+    int        first;
+    int        number;
+    int        frames_at_reset;
+    int        frames_at_release;
+    int        cycles;
+    int        bound;
+    bit [31:0] value;
+    string     values;
+
+    // frames of one cell back to back
+    load_case(0, "tiny");
+    plan_frames(1, 0);
+    program_case(0, 1);
+    wait_frames_done(3);
+
+    // long fabric reset while frames go on
+    @(posedge hclk);
+    first = u_ahb.push(0, BASE + FRAME_COUNT, 0);
+    for (int i = 1; i < STATUS_READS; i++) void'(u_ahb.push(0, BASE + FRAME_COUNT, 0));
+    u_ahb.fabric_reset(STATUS_RESET_CYCLES);
+    u_ahb.wait_done(first + STATUS_READS - 1);
+    frames_at_reset = frames_ended_by(u_ahb.reset_fall);
+    frames_at_release = frames_ended_by(u_ahb.reset_rise);
+    $display("hresetn low for %0d hclk cycles from %0t, %0d frames ended before it and %0d during it",
+             int'((u_ahb.reset_rise - u_ahb.reset_fall) / HCLK_NS), u_ahb.reset_fall, frames_at_reset,
+             frames_at_release - frames_at_reset);
+    if (frames_at_release == frames_at_reset) fail("no frame ended during the fabric reset");
+
+    // one read in every cycle from the first after the release
+    values = "";
+    for (int i = 0; i < STATUS_READS; i++) begin
+      number = (first + i) % 1024;
+      value = u_ahb.result_data[number];
+      cycles = int'((u_ahb.result_time[number] - u_ahb.reset_rise) / HCLK_NS);
+      bound = frames_ended_by(u_ahb.result_time[number] - STATUS_AGE_NS);
+      values = {values, $sformatf(" %0d", value)};
+      if (u_ahb.result_aborted[number] || u_ahb.result_error[number]) begin
+        fail($sformatf("FRAME_COUNT read %0d after hresetn not completed", i));
+      end else if (cycles != i + 1) begin
+        fail($sformatf("FRAME_COUNT read %0d after hresetn starts its data phase %0d cycles after the release", i, cycles));
+      end else if (value != 0 && value < bound) begin
+        fail($sformatf("FRAME_COUNT read %0d after hresetn gave %0d, expected 0 or at least %0d", i, value, bound));
+      end
+    end
+    $display("FRAME_COUNT after hresetn:%s", values);
+
+    // The fabric reset cleared the sizes, so the stop commits the case's own again.
+    program_case(0, 0);
+    check_stopped(-1);
+    expect_register(DROP_COUNT, 0);
+  endtask
+
   task automatic test_late_fill();
     int duplicates_before;
     int expected_drops;
@@ -933,6 +999,7 @@ module dwe_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
+      "fabric_reset_status": test_fabric_reset_status();
       "late_fill": test_late_fill();
       "rotated": test_rotated();
       "frames": test_frames();

@@ -39,6 +39,7 @@ module dwe_tb_ahb (
   bit        result_aborted [RESULTS];
   bit        result_error [RESULTS];
   bit [31:0] result_data [RESULTS];
+  realtime   result_time [RESULTS];      // start of the data phase
 
   // BUS STATE
   bit       address_valid = 0;
@@ -51,6 +52,8 @@ module dwe_tb_ahb (
   int       errors = 0;
   int       transfers = 0;
   int       error_responses = 0;
+  realtime  reset_fall = 0.0;           // last edges of hresetn
+  realtime  reset_rise = 0.0;
 
   initial begin
     hresetn = 1'b0;
@@ -67,6 +70,7 @@ module dwe_tb_ahb (
       result_aborted[i] = 0;
       result_error[i] = 0;
       result_data[i] = '0;
+      result_time[i] = 0.0;
     end
   end
 
@@ -126,6 +130,9 @@ module dwe_tb_ahb (
     result_aborted[command.number % RESULTS] = 1;
     result_done[command.number % RESULTS] = 1;
   endfunction
+
+  always @(negedge hresetn) reset_fall = $realtime;
+  always @(posedge hresetn) reset_rise = $realtime;
 
   // SLAVE OUTPUT CHECKS
   always @(posedge hclk) begin
@@ -198,6 +205,7 @@ module dwe_tb_ahb (
         data_valid = address_valid && hresetn;
         if (address_valid && !hresetn) abort(address_command);
         data_command = address_command;
+        if (data_valid) result_time[data_command.number % RESULTS] = $realtime;
         if (address_valid && address_command.write) hwdata <= address_command.data;
 
         // next address phase

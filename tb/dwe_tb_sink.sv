@@ -31,6 +31,7 @@ module dwe_tb_sink (
   longint last_beat_cycle = 0;
   longint longest_gap = 0;
   longint beat_cycle [TIMED_FRAMES][MAX_BEATS];
+  realtime frame_end_time [$];      // since time 0
   bit     rst_seen_low = 0;
   bit     waiting = 0;
   logic [63:0] waiting_data;
@@ -118,6 +119,7 @@ module dwe_tb_sink (
           beat = 0;
           frames_done++;
           frames_total++;
+          frame_end_time.push_back($realtime);
         end
       end
     end
