@@ -8,10 +8,13 @@ base and the ECO revision, with the same outline, pins and registers. The
 ports and registers are specified in the interface document, and the
 floorplan and clocking in the plan.
 
-Both revisions are signed off at every level. The figures below are those
-of release 1.0, run C2 of commit ``185073d``, which built both revisions
-from a clean checkout and repeated the figures of L10, S8 and T14 and, for
-the ECO revision, of EA4 and EB4.
+The figures below are those of release 1.0, run C2 of commit ``185073d``,
+which built both revisions from a clean checkout and repeated the figures of
+L10, S8 and T14 and, for the ECO revision, of EA4 and EB4. Release 1.0's base
+revision is signed off at every level. Its ECO revision is not: every level
+gives SIGNOFF PASS, but the project's flat timing fails by 33.0 ps at SS in
+the functional mode, on the core reset register into lane 3's victim
+pointer.
 
 Clocks
 ------
@@ -84,16 +87,18 @@ Resets
      - synchronous to ``hclk``, timed as an AHB-Lite input
      - 4 ``hclk`` cycles
 
+- At power-up ``hresetn`` must be held low for its 4 ``hclk`` cycles, with
+  ``hclk`` running, before ``rst_n`` is released.
 - A core reset closes ``mesh_ready``, ``req_valid``, ``fill_ready`` and
-  ``pix_valid`` within three ``clk`` edges after ``rst_n`` falls, and they
-  stay closed until 6 cycles after the synchronizer releases. The registers
-  keep their values, and the configuration is sent to the core again by
-  itself.
+  ``pix_valid`` within three ``clk`` edges after ``rst_n`` falls. They open at
+  the 8th ``clk`` edge after the first edge that samples ``rst_n`` high, so
+  the first transfer can complete at the 9th. The registers keep their
+  values, and the configuration is sent to the core again by itself.
 - During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and
   ``ahb_hrdata`` 0. A transfer in the first ``hclk`` cycle after release is
   taken. The core keeps its configuration through a fabric reset.
-- The two resets may be asserted together, in any order, each for at least
-  its own minimum length.
+- From the first reset of each domain on, the two resets may be asserted
+  together, in any order, each for at least its own minimum length.
 - ``test_mode`` must be 0 in functional mode. At 1 it bypasses the
   synchronizer, so that ``rst_n`` resets the core directly during scan.
 
@@ -105,6 +110,11 @@ reset with ``rst_n``. The request tag in the fill header does not make this
 optional, because after a core reset a lane can repeat exactly the requests
 that it made before, with the same slots and tags, and would then accept an
 old tile's beats.
+
+After a core reset the mesh source starts again at the first node of a
+frame, so it is reset with ``rst_n`` like the fetcher. Nodes are used as
+counted, so a source that went on in the middle of a frame would misalign
+every later frame.
 
 The fetcher answers each request with the 32 beats of the tile, in any order
 and interleaved with other tiles, and reads the source image of the
@@ -294,7 +304,7 @@ floorplan and the abstracts' pins do not change.
      - a lane without credit stalls the dispatcher
      - the footprint goes to the next lane with a credit
    * - ``req_data`` lane, slot and number of requests
-     - follow from the frame alone
+     - lane, tiles and number follow from the frame alone; slots follow from the victim pointer, which carries over from the frames since the core reset
      - depend on timing
    * - registers, ``ID``, beats and flags at every port
      - as specified

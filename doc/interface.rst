@@ -14,7 +14,8 @@ Clocks and top ports
 Every port of the core clock is sampled and driven on the rising edge of
 ``clk``. The AHB-Lite ports belong to ``hclk``. Each interface has a
 valid/ready handshake, and a transfer completes in a cycle in which both are
-high.
+high. A source holds valid, with its data, from the cycle in which it raises
+it until the transfer completes.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +121,8 @@ counted.
 Tile request port
 -----------------
 
-A lane that misses a tile sends one request for it. ``req_valid`` stays high
-until ``req_ready`` is seen high.
+A lane that misses a tile sends one request for it. ``req_valid`` stays high,
+with the data held, until ``req_ready`` is seen high.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +152,10 @@ send two requests, and each gets its own 32 beats. The order of requests
 from different lanes at this port is free (round-robin arbitration).
 
 In the base revision pixel ``i`` of a frame, in raster order, is filtered by
-lane ``i mod 4``, so each lane's requests in a frame follow from the frame
-alone. In the ECO revision a pixel goes to another lane whenever the lane in
+lane ``i mod 4``, so the tiles and the number of each lane's requests in a
+frame follow from the frame alone. Their slots do not, because the victim
+pointer carries over from the frames before it since the core reset. In the
+ECO revision a pixel goes to another lane whenever the lane in
 turn has a full queue, so the lane, slot and number of the requests depend on
 timing. The pixels do not.
 
@@ -231,7 +234,8 @@ The register block is an AHB-Lite slave in the ``hclk`` domain. It decodes
 (``ahb_hsize`` = 2) are supported. Any other size gets a two-cycle ERROR
 response and changes nothing. Every other access completes with no wait state.
 ``ahb_hburst`` and ``ahb_hprot`` are not read, so each beat of a burst is taken
-as a single transfer. Offsets with no register read 0 and ignore writes.
+as a single transfer. Offsets with no register, and bits that no field
+names, read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +254,7 @@ as a single transfer. Offsets with no register read 0 and ignore writes.
      - ``OUT_SIZE``
      - rw
      - 0x0440_0780
-     - ``[12:4]`` output width / 16, ``[28:20]`` output height / 16; other bits read 0
+     - ``[12:4]`` output width / 16, ``[28:20]`` output height / 16, each 0 to 255 cells (0 taken as 1); larger values are not allowed
    * - 0x08
      - ``SRC_SIZE``
      - rw
@@ -306,8 +310,14 @@ frame start, so a frame never mixes two sets.
 
 Status crosses back the same way. The core loads a status snapshot (BUSY,
 MESH_ERROR, FRAME_COUNT, DROP_COUNT) while its handshake is idle and sends it
-continuously. A read returns the last snapshot received, which is at most a
-few microseconds old.
+continuously. A read returns the last snapshot received. A fabric reset
+acknowledges the core's request without taking the snapshot, so no snapshot
+from before a fabric reset is delivered after it.
+
+While the core is out of reset, ``SYNC_PENDING`` reads 0 and the core holds
+the committed set within 100 ns of the last COMMIT, and a read returns a
+snapshot at most 100 ns old. From a fabric reset until the first snapshot
+after it, the status registers read 0.
 
 Frame control
 -------------
@@ -317,7 +327,10 @@ it applies the pending set, toggles the frame parity and tells setup to start.
 Setup then takes the mesh rows of the frame and produces its footprints. The
 frame ends when its last pixel has left the pixel port. The core then checks
 again. Clearing ENABLE, with a COMMIT, stops the block after the running
-frame. The parity resets to 0 and toggles at each start, so the first frame
+frame. ``OUT_SIZE`` is changed only while the block is stopped (ENABLE cleared
+with a COMMIT and ``STATUS.BUSY`` read 0), so that the mesh source knows the
+node count of every frame. A COMMIT near a frame end applies to the next frame
+or to the one after it, depending on when the crossing falls. The parity resets to 0 and toggles at each start, so the first frame
 after a core reset has parity 1.
 
 Each lane clears its tile tags before it uses the first pixel of a frame that
@@ -338,8 +351,9 @@ synchronizer, for assertion and release, and the synchronized value closes
 every valid and ready of the core ports from a register one cycle later, and
 resets the logic behind them one cycle after that. During a core reset
 ``mesh_ready``, ``req_valid``, ``fill_ready`` and ``pix_valid`` are 0 and no
-transfer completes. They stay 0 until every partition has left reset, 6
-cycles after the synchronizer releases. ``rst_n`` must be held low for at least
+transfer completes. They stay 0 until every partition has left reset. They
+open at the 8th ``clk`` edge after the first edge that samples ``rst_n`` high,
+so the first transfer can complete at the 9th. ``rst_n`` must be held low for at least
 16 ``clk`` cycles. In ``test_mode`` the synchronizer is bypassed.
 
 Handshakes may still complete in the first three ``clk`` edges after ``rst_n``
@@ -355,8 +369,9 @@ lane requests that slot again.
 
 A core reset alone leaves the registers as they are. After it the core holds
 the reset configuration (ENABLE = 0) until the shadow set arrives again, which
-the dirty flag does by itself. STATUS, FRAME_COUNT and DROP_COUNT read 0 once
-the status crossing has passed.
+the dirty flag does by itself. During a core reset a read returns the last
+snapshot from before it. Within 100 ns after the core leaves reset, reads
+return the reset core's status (MESH_ERROR, FRAME_COUNT and DROP_COUNT 0).
 
 ``hresetn`` resets the ``hclk`` domain directly and synchronously. It is a timed
 input within the AHB-Lite budget, so a transfer in the first cycle after
@@ -364,10 +379,16 @@ release is taken. During it ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
 ``ahb_hrdata`` is 0. It must be held low for at least 4 ``hclk`` cycles. The core
 keeps its pending and active configuration through a fabric reset, and the
 registers return to their reset values until software writes and commits
-them.
+them. The shadow set returns to the reset set as well, so a core reset that
+follows a fabric reset with no COMMIT between resends ENABLE = 0.
 
-Both resets may be asserted together in any order and at any phase of a
-configuration or status transfer, each for at least its own minimum length.
+At power-up ``hresetn`` must be held low for its 4 ``hclk`` cycles, with
+``hclk`` running, before ``rst_n`` is released. Until the fabric side has been
+reset, its shadow set, dirty flag and request are arbitrary, and a core that
+left reset first could take such a set as committed. From the first reset of
+each domain on, both resets may be asserted together in any order and at any
+phase of a configuration or status transfer, each for at least its own
+minimum length.
 
 Partition ports
 ---------------
@@ -542,6 +563,8 @@ Requests that meet
      - dropped and counted
    * - an AHB-Lite write racing a configuration transfer
      - the write completes at once; the transfer carries the older set, and the newer follows after a COMMIT
+   * - a fabric reset during a configuration transfer
+     - the core takes the set in flight or keeps the set that it holds
    * - four results for the reorder buffer in one cycle
      - all four are written, since their tags differ
    * - the next footprint's lane has no credit

@@ -168,7 +168,9 @@ probe touches at most four tiles and nothing else is pending while it stalls.
 A beat is written when its slot is pending with the same request tag and its
 beat bit is clear. One cycle after all 32 bits are set, the slot turns valid
 and the pending bit clears. The stalled probe then finds its tiles valid and
-issues. After each allocation the victim pointer moves past the victim.
+issues. After each allocation the victim pointer moves past the victim. A
+core reset sets the victim pointer to slot 0, and a frame-start clear leaves
+it.
 
 A pixel whose clear bit is set clears every valid bit as its first probe
 enters the probe position register. Its own lookup thus misses.
@@ -213,9 +215,10 @@ pixel value does.
 
 A lane that stalls on a miss holds the tag of its pixel, and the reorder
 buffer cannot retire past it. The base dispatcher stops when the stalled lane
-is in turn with its queue full, about 20 tags after that pixel. The ECO
-dispatcher goes on until all 32 entries are in use, so the other lanes keep
-working through about 12 more pixels of each stall.
+is in turn with its queue full, 19 tags after that pixel (the stalled lane's
+4 credits). The ECO dispatcher goes on until all 32 entries are in use, 31
+tags past it, so the other lanes keep working through 12 more pixels of each
+stall.
 
 When the first footprint of a frame leaves, the dispatcher sets a pending
 mark for every lane. Each lane takes the clear bit with its first footprint
@@ -284,9 +287,20 @@ Frame control
 A frame starts only when the previous frame has left the pixel port. The top
 then applies the pending configuration, toggles the frame parity and starts
 setup. Setup loads mesh rows 0 and 1 before the first line and keeps one row
-loading ahead. The idle time between frames is the drain of about 20 cycles
-plus the loading of two mesh rows (about 250 cycles for a 1920-pixel line),
-under 0.1% of a 1920 x 1088 frame.
+loading ahead. From the last pixel beat of a frame to the first of the next,
+the idle time is made of these terms:
+
+- the frame start, 3 cycles after the last beat
+- mesh rows 0 and 1 at one node per cycle, 2 x (W/16 + 1) cycles
+- setup's pipeline to its first footprint, about 50 cycles
+- the first tiles' misses, about 90 cycles, because the first beat holds
+  pixels of lanes 0 and 1, whose first tiles come one after the other
+  through the one fill port
+
+With the mesh at full rate and a fetcher that answers in one cycle, this is
+about 390 cycles at 1920-pixel lines and about 270 at 960-pixel lines. A
+slower fetcher adds its latency. The idle time is under 0.1% of a
+1920 x 1088 frame.
 
 Throughput
 ~~~~~~~~~~

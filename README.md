@@ -84,11 +84,14 @@ how each level reached sign-off is in `runs/history.rst`.
 
 ## Status
 
-Release 1.0 at commit `185073d` is the signed-off release. Run C2 built it
-from a clean checkout and gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`,
-`dwe_top`, `dwe_lane_eco` and `dwe_top_eco` against the limits of release
-1.0, which had no power goals. Every figure in the table above is C2's unless
-its row names run G1.
+Release 1.0 at commit `185073d` has its base revision signed off and its
+ECO revision not. Run C2 built it from a clean checkout and gave `SIGNOFF
+PASS` at `dwe_lane`, `dwe_setup`, `dwe_top`, `dwe_lane_eco` and `dwe_top_eco`
+against the limits of release 1.0, which had no power goals, and the
+project's checks passed on the base revision. On the ECO revision the
+project's flat timing fails by 33.0 ps at SS in the functional mode (the core
+reset register into lane 3's victim pointer). Every figure in the table above
+is C2's unless its row names run G1.
 
 Release 1.1 is open. What stands:
 
