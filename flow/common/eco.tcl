@@ -168,6 +168,92 @@ dict for {net_name loads} $over_by_net {
 }
 utl::info FLW 103 "$leaf_buffers leaf buffers for clock pins over $eco_clock_slew_ps ps at SS"
 
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path to 5% of the period of the mean
+# clock arrival of all registers, at every corner. In C5's top the tree
+# clocked u_reorder.frame_end 47.7 ps before the mean at SS, against 47.15 ps.
+# A level that sets eco_port_skew_ps gives each port register clocked earlier
+# than that before the mean a clock buffer of its own (eco_port_clock_buffer),
+# which setup and hold repair below then allow for. A register clocked that
+# much after the mean is only reported, since no buffer can advance it.
+set port_clock_buffers 0
+if {[info exists eco_port_skew_ps] && !$keep_clock_tree} {
+  lassign [::clock_arrival::measure clk] clock_name arrivals means
+  set clock_pin_of {}
+  dict for {pin corners} $arrivals {
+    dict set clock_pin_of [get_full_name [$pin instance]] $pin
+  }
+  set port_registers {}
+  # The reset and the static test inputs have no port budget.
+  set budgeted [lmap port [all_inputs -no_clocks] {
+    expr {[get_full_name $port] in {rst_n scan_en test_mode} ? [continue] : $port}
+  }]
+  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only] \
+                      [get_fanout -from $budgeted -endpoints_only]] {
+    if {[catch {get_full_name [$pin instance]} name] || ![dict exists $clock_pin_of $name]} {
+      continue
+    }
+    dict set port_registers $name [dict get $clock_pin_of $name]
+  }
+  dict for {name pin} $port_registers {
+    set early 0.0
+    dict for {corner time} [dict get $arrivals $pin] {
+      set offset [expr {[sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]}]
+      if {$offset > $eco_port_skew_ps} {
+        utl::warn FLW 127 [format "%s is clocked %.1f ps after the mean at %s" $name $offset $corner]
+      }
+      set early [expr {max($early, -$offset)}]
+    }
+    if {$early <= $eco_port_skew_ps} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $eco_port_clock_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_port_clock_$port_clock_buffers -net_name eco_port_clock_net_$port_clock_buffers
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    utl::info FLW 126 [format "%s clocked %.1f ps before the mean: clock buffer %s" $name $early $eco_port_clock_buffer]
+    incr port_clock_buffers
+  }
+  utl::info FLW 128 "[dict size $port_registers] port registers, $port_clock_buffers given a clock buffer"
+}
+
+# HOLD ON THE EXTRACTED ROUTES
+# repair_timing -hold judges a net on which it tried a buffer and took it back
+# by the placement estimate, not by the extraction, so it can report an
+# endpoint as met that the routes still miss. In C5's top, round 3 read
+# -5.00 ps at g_spine[0].u_footprint_east.out_data[52] SI, the repair added no
+# buffer there and reported +6.07 ps, and the route's extraction read -4.78 ps
+# on the same path. A level that sets eco_hold_buffer gives each endpoint
+# below the hold margin on the extracted routes a buffer of that cell at its
+# pin first, where its setup slack allows, and the repair below takes the rest.
+set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 6}]
+set eco_hold_setup_room [expr {[info exists eco_hold_setup_room] ? $eco_hold_setup_room : 50}]
+set hold_buffers 0
+if {[info exists eco_hold_buffer]} {
+  unset_case_analysis [get_ports scan_en]
+  # Setup slack is asked only once the paths are read: a new search would
+  # free them while they are still in use.
+  set hold_pins [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                              -slack_max $eco_hold_margin] {get_property $path endpoint}]
+  foreach pin $hold_pins {
+    if {[catch {get_full_name [$pin instance]}] || [get_property $pin slack_max] < $eco_hold_setup_room} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $eco_hold_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  utl::info FLW 129 "$hold_buffers endpoints below the hold margin on the extracted routes given a $eco_hold_buffer"
+}
+
 # SETUP AND HOLD
 # Hold was repaired on estimated wires with a small margin, which the
 # extracted routes took back at the top (T5: -13.6 ps at FF, 168 endpoints),
@@ -175,7 +261,6 @@ utl::info FLW 103 "$leaf_buffers leaf buffers for clock pins over $eco_clock_sle
 # are repaired again here on the extracted routes. Pin swaps and gate clones
 # would move loads between routed nets without changing a master, so they
 # are left out; every net whose pins differ afterwards loses its wires below.
-set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 6}]
 set pins_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL"} {

@@ -18,3 +18,16 @@ set eco_sdc_after_spef 1
 # touch (T12: hold +6.0 ps before the full reroute and -11.4 ps after it), so
 # setup is repaired to 5 ps, as hold is to 6 ps.
 set eco_setup_margin 5
+
+# Port registers clocked more than 40 ps before the mean get a clock buffer
+# of their own, 7 ps inside sign-off's 47.15 ps (C5: u_reorder.frame_end at
+# 47.7 ps).
+set eco_port_skew_ps 40
+set eco_port_clock_buffer BUFx2_ASAP7_75t_R
+
+# Endpoints below the hold margin on the extracted routes get a buffer before
+# the repair runs, since the repair can take a net that it tried for met
+# (C5's round 3: -4.78 ps after its route at a pin that it reported at
+# +6.07 ps). An endpoint with less than 50 ps of setup is left to the repair.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_setup_room 50
