@@ -1,6 +1,136 @@
 Clean-checkout sign-off runs
 ============================
 
+C5, the release run of 1.1 at ``58308d3`` (failed at the top)
+-------------------------------------------------------------
+
+C5 is ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
+signoff`` in a fresh clone with an empty build folder, on a new machine and
+with no ``../shared`` beside it (so ``lock`` is not applicable). It ran in two
+parts, because the status-crossing fix (``10a9742``) was written while the
+partitions were laid out:
+
+- 17:31 UTC: ``make -j3 ... dwe_lane.final dwe_lane.views dwe_setup.final
+  dwe_setup.views`` in a clone of ``64e9caa``, 51 minutes.
+- The clone was then moved on to ``58308d3``, which changes the top's RTL,
+  the bench, the cases and the documents but no input of those stages, and
+  ``make build/dwe_top/1_synth.v`` and from 18:23 the whole ``make -j3 ...
+  signoff`` ran in it. Every partition stage was found current by its
+  content stamp.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``dwe_lane``
+     - **SIGNOFF PASS**, 28 checks
+     - 20.81 mW, +33.8 ps setup at SS, +5.6 ps hold at FF, IR 0.246%, as L11
+   * - ``dwe_setup``
+     - **SIGNOFF PASS**, 28 checks
+     - 19.99 mW, +23.4 ps and +1.2 ps, IR 0.288%, as S9
+   * - ``dwe_lane_eco``
+     - **SIGNOFF PASS**, 29 checks
+     - 20.82 mW, +33.6 ps and +5.8 ps, as EA5
+   * - ``dwe_top``
+     - **SIGNOFF FAIL**, 26 checks pass; ``slack``, ``clocks`` and ``record`` fail
+     - hold -4.8 ps at SS and -3.5 ps at FF on one endpoint, setup +6.2 ps; port-register skew 47.7 ps against 47.15 ps; cell area 3,187.1 um2 against the recorded 3,114.4 (within 62.3); 107.68 mW, IR 1.81%
+   * - ``dwe_top_eco``
+     - not run
+     - ECO B's round was stopped (below)
+
+The top's own logic synthesized to 13,238 cells (13,221 in C2). Its layout
+is new, since its netlist changed. The detailed route ended at 0 markers
+(9,351, 1,857, 1,437, 72, 1, 1, 0) in 28 minutes. The ECO stage's round 1
+routed every net again to 0 markers and read setup -23.2 ps and hold
+-33.5 ps on its extraction. Round 2 added 98 hold buffers and read +5.6 ps
+and -5.0 ps on its extraction, and round 3 added 13 and read +6.1 ps and
+-4.8 ps. Sign-off read the same miss::
+
+  fail hold/func/SS: -0.004781 ns (at least 0), u_frame_control.dropped_last[1]$_SDFF_PN0_/QN to g_spine[0].u_footprint_east.out_data[52]$_DFF_P_/SI; 1 of 9773 endpoints miss
+  fail port_skew/func/SS/clk: 0.047689 ns (at most 0.04715), u_reorder.frame_end$_SDFF_PN0_/CLK at 0.5197, mean 0.5674; 1 of 351 port registers over
+
+The other 26 checks of the top passed, among them the bench (16 of 16),
+gate-level simulation (24 of 24), equivalence, crossings, routing, DRC, LVS,
+IR and power. The cell area moved past its recorded figure because the new
+layout has more hold buffers. It is renewed by the recorded run of the next
+layout. ECO B's functional ECO added 247 cells, removed 164 and
+routed to 0 markers. Its round of the ECO stage was stopped at 21:30 to free
+memory for the test below, so the ECO top was not laid out and its sign-off
+run failed on missing files.
+
+Cause of the hold miss
+~~~~~~~~~~~~~~~~~~~~~~
+
+The endpoint missed by -5.0 ps on round 2's extraction, and by -4.8 ps on
+round 3's. In both rounds ``repair_timing -hold`` added no buffer at it and
+reported the design at +6.1 ps. A session on round 3's database showed why:
+the repair's own report puts the path at +8.0 ps, with 50.6 ps from the
+launching register's QN and 3.0 ps of wire at FF, and reading the SPEF and
+SDC again puts it back at -4.8 ps. The repair takes the net on which it
+tried a buffer and took it back by the placement estimate, not by the
+extraction, so it counts the endpoint as met. Without ``estimate_parasitics
+-placement`` first the repair acts the same.
+
+Fix
+~~~
+
+Both steps are in ``flow/common/eco.tcl``, and only the top turns them on
+(``flow/dwe_top/eco_options.tcl``):
+
+- Hold on the extracted routes. Before the repair, each endpoint below the
+  hold margin on the extraction gets a BUFx2 at its pin, where its setup
+  slack is 50 ps or more. The repair takes the rest as before.
+- Port register clocks. Each register on a port path that the tree clocks
+  more than 40 ps before the mean arrival of all registers gets a clock
+  buffer of its own. The mean is the one that the SDC's port budgets count
+  from (``::clock_arrival::measure``, which ``mean_clock_arrival`` reads).
+  The port registers are those in the fan-in of the outputs and the fan-out
+  of the inputs with a budget, 352 in C5's top, where sign-off counts 351. A
+  register as late is only reported. The step is skipped where the clock
+  tree is frozen.
+
+T16 ran one more round with these steps (``c697e11``) on C5's final ECO
+database and its extraction, in a scratch folder with 6 router threads,
+then the final stage and ``signoff run --only slack,clocks,electrical``
+(``runs/excerpts/eco_T16.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C5
+     - T16
+   * - hold at SS, sign-off
+     - -4.8 ps
+     - +5.8 ps
+   * - setup at SS, sign-off
+     - +6.2 ps
+     - +6.2 ps
+   * - port-register skew at SS
+     - 47.7 ps
+     - 30.8 ps
+   * - cells added
+     -
+     - 12 BUFx2 at hold endpoints, 2 BUFx2 on port register clocks
+   * - router markers
+     - 0
+     - 0 (594, 470, 427, 10, 7, 7, 0 in 55 minutes)
+
+What T16 does not show:
+
+- In the flow the steps run in each of the top's three rounds, not in a
+  fourth, so the next clean run's top differs from T16's.
+- Only ``slack``, ``clocks`` and ``electrical`` were run on T16. Its DRC,
+  LVS, power, gate-level simulation and the project's checks were not run.
+- The top's recorded figures (cell area among them) are not renewed.
+- ECO B was not applied to T16, and the ECO top has no run since C4.
+- Setup at the top stays at +6.2 ps, the ECO stage's margin of 5 ps.
+
+
 C4, the release run of 1.1 at ``9fc6c87`` (unfinished at the stop)
 -------------------------------------------------------------------
 

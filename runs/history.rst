@@ -153,7 +153,10 @@ come from the sign-off runs' benches. The routed picture of the top was
 first drawn from T14, whose routes C2 repeats marker for marker.
 
 At release 1.0 ``signoff/pending`` was empty, so no check of either
-revision was open.
+revision was open. The project's checks were later run on C2's ECO revision
+as well, and its flat timing fails by 33.0 ps at SS in the functional mode
+(``runs/clean_signoff.rst``). Release 1.0's base revision is signed off, and
+its ECO revision is not.
 
 The commits after ``185073d`` add the ECO bench's request check after a
 core reset, which catches ECO top mutant 28, with its case files, the case
@@ -171,10 +174,23 @@ What failed or went unchecked
 - C2's ECO top mutant run is that of ``185073d``, before the request check,
   so mutant 28 survives there (29 of 30, above the limit).
 - The ECO lane's mutant run was not repeated on the new bench.
-- ``make signoff`` runs scan shift, the four-state reset, flat timing and
-  check-targets on the base revision only. They have not run on the ECO
-  revision.
+- In C2, ``make signoff`` ran scan shift, the four-state reset, flat timing
+  and check-targets on the base revision only. It now runs them on the ECO
+  revision too (``signoff-checks-eco``).
 - Port-register skew and clock-pin slew of the ECO levels pass in sign-off,
   but their figures were not recorded.
 - The power goals of release 1.1 were locked after C2. C2's power figures
   miss them at every level, and each miss stands in ``signoff/pending``.
+
+Release 1.1 (open)
+------------------
+
+- The status crossing no longer delivers a snapshot from before a fabric
+  reset (``10a9742``). The bench run ``fabric_reset_status`` fails on the RTL
+  before the fix, with ``FRAME_COUNT`` reading 3 for six cycles where 60 or
+  61 frames had ended, and passes after it in both revisions
+  (``runs/excerpts/bench_fabric_reset_status.txt``).
+- C5, the clean run of ``58308d3``, signed off the lane, setup and the ECO
+  lane. The top failed hold by 4.8 ps at one scan endpoint, port-register
+  skew by 0.5 ps and its recorded cell area. T16 showed the ECO stage's fix
+  for the first two on C5's database (``runs/clean_signoff.rst``, C5).

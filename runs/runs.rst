@@ -572,6 +572,26 @@ row says so).
      - 0
      - lane 0 markers after the ECO stage
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - C5
+     - both revisions, every level
+     - release run of 1.1: ``make signoff`` in a clean clone (partitions' layouts at ``64e9caa``, the rest at ``58308d3``, which changes none of their inputs), 12 router and sign-off threads, 4 beside a layout, from 17:31 UTC on a new machine
+     - **failed at the top**: ``dwe_lane``, ``dwe_setup``, ``dwe_lane_eco`` **SIGNOFF PASS** with G1's figures; ``dwe_top`` fails ``slack`` (one scan endpoint), ``clocks`` (port-register skew 47.7 ps) and ``record`` (cell area 3,187.1 against 3,114.4 um2); ECO B's round stopped, so the ECO top was not built
+     - +33.8, +23.4, +33.6; top +6.2
+     - 0
+     - +5.6, +1.2, +5.8; top **-4.8** (SS), -3.5 (FF)
+     - 0
+     - top 13,233 synthesized cells, 107.68 mW, IR 1.81%
+     - ``runs/clean_signoff.rst`` "C5", ``runs/excerpts/signoff_C5.txt``
+   * - T16
+     - ``dwe_top``
+     - C5's top, one more ECO round with the hold buffers on the extracted routes and the port register clock buffers (``c697e11``), 6 router threads, in a scratch folder
+     - routed, final stage; sign-off ``slack``, ``clocks``, ``electrical`` pass
+     - +6.2 (sign-off)
+     - 0
+     - +5.8 (sign-off); port-register skew 30.8 ps
+     - 0
+     - 594, 470, 427, 10, 7, 7, 0 markers (55 min)
+     - 12 hold and 2 clock BUFx2 added; ``runs/clean_signoff.rst`` "C5", ``runs/excerpts/eco_T16.txt``
    * - C4
      - both revisions, every level
      - release run of 1.1: ``make signoff`` in a clean clone of ``9fc6c87`` (12 router and sign-off threads, 4 beside a layout), from 03:59 UTC, beside D1 to D3

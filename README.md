@@ -76,7 +76,7 @@ base revision's setup partition unchanged.
 | power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW in C2; **19.99 mW** in S9 | as base | C2 `185073d`; G1 `88611d6` (S9) |
 | power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; **107.60 mW** in T15 | 133.42 mW in C2; **107.69 mW** in EB5 (power run) | C2 `185073d`; G1 `88611d6`, ECO B `e4f7851` (T15, EB5) |
 | sign-off verdict (release 1.0 limits) | `SIGNOFF PASS` | lane, setup and top PASS | ECO lane and ECO top PASS | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) 30 checks pass, `levels` fails as the top's | G1 `88611d6` |
+| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs. In C5: lane and setup PASS, 28 checks each; the new top fails `slack`, `clocks` and `record` (26 pass) | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) 30 checks pass, `levels` fails as the top's. In C5: ECO lane PASS, 29 checks; ECO top not built | G1 `88611d6`; C5 `58308d3` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -100,20 +100,32 @@ Release 1.1 is open. What stands:
   mW), setup (19.99 mW) and the ECO lane (20.82 mW) meet their power goals
   with `SIGNOFF PASS`. The top (107.60 mW) and the ECO top (107.69 mW) pass
   29 and 30 checks and fail only `levels`, which read the partitions' first
-  G1 runs (FAIL then only for pending power rows and unrecorded figures).
-  The project's checks pass on both revisions, and `make views` builds both
-  with the L abstract and its check passing (`runs/excerpts/views_G1.txt`).
-- **Clean checkout (C4, `9fc6c87`):** `dwe_lane`, `dwe_setup` and `dwe_lane_eco` give `SIGNOFF PASS` with G1's figures, and the top's layout and ECO B's functional route repeat T15's and EB5's marker for marker. The top's and the ECO top's sign-off runs and the project's checks had not finished when this session stopped, which ends the run (`runs/clean_signoff.rst`).
-- **After C4:** the ECO routes take the wires of nets that join their pin
-  beyond a global-routing cell line before they route (`39008ae`), the cause
-  of the DRT-1231 stops at dispatcher scan pins. Shown on the top's ECO round
-  2 (D1: one attempt and 0 markers, where G1 and C4 stopped twice), on
-  ECO B's route (D2) and on the partitions' ECO stages (D3: the lane ends at
-  0 markers where L11 kept 198, setup as S9); not yet in a whole run
-  (`runs/top_routing.rst`).
+  G1 runs.
+- **Since G1:** the ECO routes take the wires of nets that join their pin
+  beyond a global-routing cell line before they route (`39008ae`, the cause
+  of the DRT-1231 stops), and a fabric reset no longer lets an old status
+  snapshot through (`10a9742`, bench run `fabric_reset_status`). The status
+  fix changes the top's netlist, so the top and ECO B are laid out again.
+- **Clean checkout (C5, `58308d3`):** `dwe_lane`, `dwe_setup` and
+  `dwe_lane_eco` give `SIGNOFF PASS` with G1's figures. The new top fails
+  `slack` (hold -4.8 ps at SS on one scan endpoint), `clocks` (one port
+  register 47.7 ps from the mean against 47.15 ps) and `record` (cell area
+  2.3% over its recorded figure), and passes the other 26 checks. Scan shift
+  and the four-state reset pass at every level, and flat timing fails on the
+  same hold endpoint. ECO B's round was stopped, so the ECO top was not built
+  (`runs/clean_signoff.rst`, `runs/excerpts/signoff_C5.txt`).
+- **After C5:** the top's ECO rounds buffer each endpoint below the hold
+  margin on the extracted routes before the repair, which judged the missed
+  endpoint by its placement estimate, and give a port register clocked
+  more than 40 ps before the mean a clock buffer (`c697e11`). T16 ran one
+  such round on C5's final ECO database: hold +5.8 ps, setup +6.2 ps and
+  port-register skew 30.8 ps in sign-off's `slack` and `clocks`, both of
+  which pass. No whole run holds the change yet.
 - **Open:** one clean `make signoff` of the current commit with `SIGNOFF
-  PASS` at all five levels, then `make views` on it and the release mark.
-  doc/integration.rst still gives release 1.0's figures.
+  PASS` at all five levels and the project's checks passing on both
+  revisions, the top's recorded figures renewed on its new layout, then
+  `make views` and the release mark. doc/integration.rst still gives release
+  1.0's figures.
 
 The release check of 1.0 (C3) failed on a race between the project's checks
 under `make -j`, fixed in `e0d4cbd`. Power and the macros' timing before and
