@@ -52,7 +52,7 @@ dwe_top,bench_aniso4_pixels_per_kcycle,1000
 dwe_top,bench_aniso4_probes_per_kcycle,4000
 dwe_top,bench_cycles,35620
 dwe_top,bench_hit_pixels_per_kcycle,1000
-dwe_top,cell_area_um2,3187.07
+dwe_top,cell_area_um2,3198.92
 dwe_top,core_area_um2,98033.6
 dwe_top,die_area_um2,100926
 dwe_top,excepted_endpoints,388
