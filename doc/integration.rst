@@ -8,13 +8,14 @@ base and the ECO revision, with the same outline, pins and registers. The
 ports and registers are specified in the interface document, and the
 floorplan and clocking in the plan.
 
-The figures below are those of release 1.0, run C2 of commit ``185073d``,
-which built both revisions from a clean checkout and repeated the figures of
-L10, S8 and T14 and, for the ECO revision, of EA4 and EB4. Release 1.0's base
-revision is signed off at every level. Its ECO revision is not: every level
-gives SIGNOFF PASS, but the project's flat timing fails by 33.0 ps at SS in
-the functional mode, on the core reset register into lane 3's victim
-pointer.
+The figures below are those of release 1.1, run C6 of commit ``4fa4762``,
+which built both revisions from a clean checkout (``runs/clean_signoff.rst``,
+C6). Every level of both revisions gives SIGNOFF PASS, and the
+project's checks pass on the base revision. On the ECO revision the
+project's flat timing fails by 29.2 ps at SS in the functional mode, on the
+core reset register into lane 3's tag read enable, so release 1.1 is not
+marked and the ECO revision is not signed off. Release 1.0's base revision
+(``185073d``, run C2) is the earlier signed-off release.
 
 Clocks
 ------
@@ -50,7 +51,7 @@ and hold also at FF.
 The block builds its own clock trunk from the ``clk`` pin to the partitions
 and balances its own registers against them, so the SoC only has to deliver
 ``clk`` to the pin. The targets check reads these insertion delays and
-skews from sign-off in C2.
+skews from sign-off in C6.
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +60,14 @@ skews from sign-off in C2.
      - mean insertion delay from the pin
      - skew
    * - ``dwe_lane``, from its own clock pin
-     - 235.0 ps
-     - 54.2 ps
+     - 236.6 ps
+     - 72.0 ps
    * - ``dwe_setup``, from its own clock pin
-     - 247.6 ps
-     - 68.5 ps
+     - 261.9 ps
+     - 65.7 ps
    * - ``dwe_top``'s own registers, from ``clk``
-     - 535.1 ps
-     - 152.8 ps
+     - 569.5 ps
+     - 156.5 ps
 
 Resets
 ------
@@ -173,18 +174,21 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
      - west, at the spine, M4
      - ``rst_n`` bounded to one core period
 
-In C2 every path of the top, the port paths with these budgets included,
-meets setup with +11.8 ps at SS and hold with +6.2 ps at FF, and its port
-registers stand within 31.7 ps of the mean arrival (limit 47.1 ps). The
-ECO revision's top meets +12.0 ps and +6.3 ps.
+In C6 every path of the top, the port paths with these budgets included,
+meets setup with +12.9 ps at SS and hold with +5.8 ps at FF, and its port
+registers stand within 30.5 ps of the mean arrival (limit 47.15 ps). The
+ECO revision's top meets +12.7 ps and +5.8 ps, with its port registers within
+30.7 ps.
 
 Each partition port has 45% of the period (424 ps) outside it, in both
 directions. With that budget included, every lane path meets setup with
-+27.6 ps at SS and hold with +6.3 ps at FF, and the lane's port registers
-stand within 28.1 ps of the mean arrival. Setup meets +24.5 ps and +3.9 ps,
-with its port registers within 22.0 ps. Flat timing of the three levels'
-sign-off netlists and parasitics meets +11.8 ps at SS and +3.9 ps at FF,
-and the worst path through a partition pin has +4.6 ps of hold.
++33.8 ps at SS and hold with +5.6 ps at FF, and the lane's port registers
+stand within 45.5 ps of the mean arrival. Setup meets +23.4 ps and +1.2 ps,
+with its port registers within 31.4 ps. Flat timing of the three levels'
+sign-off netlists and parasitics meets +12.9 ps at SS and +1.2 ps at FF,
+and the worst path through a partition pin has +1.4 ps of hold. In the ECO
+revision flat timing fails setup by 29.2 ps at SS, on the core reset into
+lane 3, and meets hold with +1.2 ps.
 
 Floorplan and pins
 ------------------
@@ -275,13 +279,13 @@ as 2.5% at the top and 0.5% in each partition.
      - measured
    * - ``dwe_lane``
      - 0.5%
-     - 0.31% at 25.2 mW
+     - 0.246% at 20.8 mW
    * - ``dwe_setup``
      - 0.5%
-     - 0.38% at 28.2 mW
+     - 0.288% at 20.0 mW
    * - ``dwe_top``
      - 2.5%
-     - 2.19% at 133.4 mW, and 2.57% summed with a partition's
+     - 1.81% at 107.7 mW, and 2.10% summed with a partition's
 
 Revisions
 ---------
@@ -310,7 +314,7 @@ floorplan and the abstracts' pins do not change.
      - as specified
      - the same
 
-ECO A added 69 cells to the lane master and moved none. ECO B added 252
+ECO A added 69 cells to the lane master and moved none. ECO B added 253
 cells to the top, removed 164, resized one and moved none. Setup is the
 same in both revisions.
 
@@ -360,6 +364,6 @@ netlist. ``make views-sdc-test`` shows both refusals on bad inputs.
 The SRAM macros have no layout of their own in the kit, so their cells in
 the GDS are empty.
 
-``make views`` has built both revisions' views, the base from L10, S8 and
-T14 and the ECO revision from EA4, S8 and EB4, and again from release 1.0's
-clean checkout (C2). Every resolved SDC read back alone.
+``make views`` has built both revisions' views from C6, the clean checkout
+of ``4fa4762``. Both top abstracts passed the notch check, and every
+resolved SDC read back alone (``runs/excerpts/views_C6.txt``).

@@ -182,9 +182,25 @@ What failed or went unchecked
 - The power goals of release 1.1 were locked after C2. C2's power figures
   miss them at every level, and each miss stands in ``signoff/pending``.
 
-Release 1.1 (open)
-------------------
+Release 1.1
+-----------
 
+Release 1.1 is open. C6, one ``make signoff`` from a clean checkout of
+``4fa4762``, gave ``SIGNOFF PASS`` at all five levels against release 1.1's
+limits, power goals included, and the project's checks passed on the base
+revision. The ECO revision's flat timing fails by 29.2 ps at SS on the core
+reset into lane 3, so the ECO revision is not signed off and the release is
+not marked (``runs/clean_signoff.rst``, C6; ``runs/excerpts/signoff_C6.txt``)::
+
+    SIGNOFF PASS dwe_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dwe_setup: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dwe_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dwe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dwe_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+- The SRAM clock gating (``88611d6``) takes the power of every level under
+  its goal: lane 20.81 mW (goal 21.9), setup 19.99 mW (21.0), top
+  107.68 mW (113.0), and 107.77 mW in the ECO top (``runs/power.rst``).
 - The status crossing no longer delivers a snapshot from before a fabric
   reset (``10a9742``). The bench run ``fabric_reset_status`` fails on the RTL
   before the fix, with ``FRAME_COUNT`` reading 3 for six cycles where 60 or
@@ -192,5 +208,8 @@ Release 1.1 (open)
   (``runs/excerpts/bench_fabric_reset_status.txt``).
 - C5, the clean run of ``58308d3``, signed off the lane, setup and the ECO
   lane. The top failed hold by 4.8 ps at one scan endpoint, port-register
-  skew by 0.5 ps and its recorded cell area. T16 showed the ECO stage's fix
-  for the first two on C5's database (``runs/clean_signoff.rst``, C5).
+  skew by 0.5 ps and its recorded cell area. The ECO stage's fix
+  (``c697e11``) buffers the endpoints below the hold margin on the
+  extraction before the repair and gives early port registers a clock
+  buffer. T16 showed it on C5's database, and C6 holds it in every round
+  (``runs/clean_signoff.rst``, C5 and C6).

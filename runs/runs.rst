@@ -572,6 +572,16 @@ row says so).
      - 0
      - lane 0 markers after the ECO stage
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - C6
+     - both revisions, every level
+     - release run of 1.1: ``make signoff`` in a clean clone of ``4fa4762`` (partitions with ``-j3``, the rest with ``-j4``; 12 router and sign-off threads, 4 beside a layout), from 22:57 UTC; the clone took ``b1d5f66``, ``a116579`` and ``9b80a53`` (``runs/signoff.csv`` only) while it ran
+     - all five levels **SIGNOFF PASS** (28, 28, 29, 29, 30 checks); the base revision's project checks pass; the ECO revision's flat timing **fails** (-29.2 ps at SS, core reset into lane 3), so ``signoff-checks-eco`` exits 2
+     - +33.8, +23.4, +33.6; top +12.9, ECO top +12.7
+     - 0
+     - +5.6, +1.2, +5.8; top +5.8, ECO top +5.8
+     - 0
+     - top 9,351, 1,857, 1,437, 72, 1, 1, 0 markers (as C5), ECO rounds to 0; ECO top 0
+     - top 13,233 synthesized cells, 3,198.9 um2 placed, 107.68 mW, IR 1.81%; ECO B 253 added, 164 removed, 1 resized, 0 moved; ``runs/clean_signoff.rst`` "C6", ``runs/excerpts/signoff_C6.txt``
    * - C5
      - both revisions, every level
      - release run of 1.1: ``make signoff`` in a clean clone (partitions' layouts at ``64e9caa``, the rest at ``58308d3``, which changes none of their inputs), 12 router and sign-off threads, 4 beside a layout, from 17:31 UTC on a new machine

@@ -30,53 +30,50 @@ partitions and the placed levels, all of run C2, are in `doc/images/`.
 
 ## Results
 
-Every measured figure is from release 1.0, run C2 at commit `185073d`,
-unless its row also names run G1 of release 1.1 (`runs/power.rst`). C2 is
-one `make signoff` from a clean checkout that built both revisions, and it
-repeated every figure first recorded in L10 and S8 (`fe2b6ed`), T14
-(`060497f`), EA4 (`fe47b54`) and EB4 (`ff375c3`). The run column names C2
-and, in parentheses, those earlier runs. The power goals are those of
-release 1.1, and every other limit is that of release 1.0. Setup slack is at
-SS (0.63 V, 100 C) with 5% OCV, and hold at FF. The ECO revision uses the
-base revision's setup partition unchanged.
+Every figure is from release 1.1, run C6: one `make signoff` in a clean
+clone of `4fa4762`, which built both revisions from the RTL
+(`runs/clean_signoff.rst`, C6). During the run the clone was moved on to
+`b1d5f66`, `a116579` and `9b80a53`, which change only `runs/signoff.csv`.
+The limits are those of release 1.1. Setup slack is at SS (0.63 V, 100 C)
+with 5% OCV, and hold at FF unless the row says otherwise. The ECO revision
+uses the base revision's setup partition unchanged.
 
-| target | limit | base revision | ECO revision | run, commit |
+| target | limit | base revision | ECO revision | run |
 |---|---|---|---|---|
-| hit throughput | 990 pixels per kcycle | 1000 | 1000 | C2 `185073d`, sign-off bench at every level |
-| 4:1 throughput | 990 pixels per kcycle | 1000 | 1000 | C2 `185073d`, sign-off bench at every level |
-| 4:1 probes | 3960 per kcycle | 4000 | 4000 | C2 `185073d`, sign-off bench at every level |
-| lane hit latency, input register to accumulator | 12 cycles (budget 9) | 9, asserted in the lane | 9, asserted in the lane | C2 `185073d`, every bench run |
-| RTL lines and branches reached by the bench | 90% each | 100% at every level, no exclusion | 100% at both levels | C2 `185073d` |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | lane 30 and 18, setup 29 and 18, top 30 and 16 | lane 30 and 17, top 30 and 16 | C2 `185073d`, with the ECO lane's control draw from EA2 and the ECO top's from the bench of `d8466f8` (29 of 30 in C2) |
-| lane cells (synthesized) | 48,000 x 1.5 | 27,152 (plan 24,000) | 27,356 | C2 `185073d` (L10, EA4) |
-| setup cells (synthesized) | 44,000 x 1.5 | 34,561 (plan 22,000) | as base | C2 `185073d` (S8) |
-| top cells (synthesized, own logic) | 18,000 x 1.5 | 13,221 (plan 9,000) | 13,676 | C2 `185073d` (T14, EB4) |
-| lane setup and hold slack, extracted | 0 | +27.6 ps (SS), +6.3 ps (FF) | +27.8 ps, +6.6 ps | C2 `185073d` (L10, EA4) |
-| setup partition setup and hold slack, extracted | 0 | +24.5 ps (SS), +3.9 ps (FF) | as base | C2 `185073d` (S8) |
-| top setup and hold slack, extracted | 0 | +11.8 ps (SS), +6.2 ps (FF) | +12.0 ps, +6.3 ps | C2 `185073d` (T14, EB4) |
-| flat setup and hold slack across the levels | 0 | +11.8 ps (SS), +3.9 ps (FF) in C2; +23.4 ps, +1.2 ps in G1 | fails by 33.0 ps at SS in C2 (core reset into lane 3); +2.8 ps, +1.2 ps in G1 | `make flat-timing` in C2 `185073d` (L10, S8, T14); `make flat-timing`, `make flat-timing-eco` in G1 `88611d6`, ECO B `e4f7851` |
-| static IR drop, lane / setup | 0.5% | 0.31% / 0.38% | 0.31% / as base | C2 `185073d` (L10, S8, EA4) |
-| static IR drop, top | 2.5% (3.0% over the levels) | 2.19% (2.57% with a partition's) | 2.19% (sum not run) | C2 `185073d` (T14, EB4), check-targets |
-| port-register skew (SS), lane / setup / top | 47.1 ps | 28.1 ps / 22.0 ps / 31.7 ps | passes, figure not recorded | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| clock-pin slew at TT, setup / top | 60 ps | 51.8 ps / 49.2 ps (0 of 4,068 top pins over) | top passes, figure not recorded | C2 `185073d` (S8, T14, EB4) |
-| signal slew at SS, top | 320 ps | no pin over | no pin over | C2 `185073d` (T14, EB4) |
-| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers after each ECO round | 0 markers after the ECO round | C2 `185073d` (T13, T14, EB4) |
-| DRC beyond a stock block's classes | 0 | lane 0, setup 0, top 0 | lane 0, top 0 | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | the same (`[frozen]` check) | C2 `185073d` (T14, EB4) |
-| starting utilization, lane / setup | 44%, 52% | 43.83%, 51.99% | not run (floorplan frozen) | `make check-targets` in C2 `185073d` (L10, S8) |
-| plain channel width, top | 10 um | 4.34 um | not run (floorplan frozen) | `make check-targets` in C2 `185073d` (T14) |
-| SLVT share | 25% of cells | lane 12.2%, setup 4.8%, top 0.26% | not run | `make check-targets` in C2 `185073d` (L10, S8, T14) |
-| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | not run | `make scan-shift` in C2 `185073d` |
-| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | not run | `make reset-four-state` in C2 `185073d` |
-| ECO A margin at the normalize stage | 500 ps (200 ps in release 1.0) | 750.4 ps, 166.0 um2 free (L10); 755.9 ps, 184.7 um2 free (L11) | | `make eco-margins-dwe_lane` on L10 `fe2b6ed` and on L11 (G1, `88611d6`) |
-| ECO equivalence to the patched RTL | proved | | lane and top proved | C2 `185073d` (EA4, EB4) |
-| ECO disturbance, lane master | 300 cells added or moved | | 69 added, 0 moved, 1 removed | C2 `185073d` (EA3, EA4) |
-| ECO disturbance, top | 300 cells added or moved | | 252 added, 0 moved, 164 removed, 1 resized | C2 `185073d` (EB4) |
-| power at TT on the bench's workload, lane | 21.9 mW (release 1.1) | 25.21 mW in C2; **20.81 mW** in L11 | 25.20 mW in C2; **20.82 mW** in EA5 | C2 `185073d`; G1 `88611d6` (L11, EA5) |
-| power at TT on the bench's workload, setup | 21.0 mW (release 1.1) | 28.17 mW in C2; **19.99 mW** in S9 | as base | C2 `185073d`; G1 `88611d6` (S9) |
-| power at TT on the bench's workload, top | 113.0 mW (release 1.1) | 133.39 mW in C2; **107.60 mW** in T15 | 133.42 mW in C2; **107.69 mW** in EB5 (power run) | C2 `185073d`; G1 `88611d6`, ECO B `e4f7851` (T15, EB5) |
-| sign-off verdict (release 1.0 limits) | `SIGNOFF PASS` | lane, setup and top PASS | ECO lane and ECO top PASS | C2 `185073d` (L10, S8, T14, EA4, EB4) |
-| sign-off verdict (release 1.1 limits, with the power goals) | `SIGNOFF PASS` | lane (L11) and setup (S9) PASS, 29 checks each; top (T15) 29 checks pass, `levels` fails on the partitions' first G1 runs. In C5: lane and setup PASS, 28 checks each; the new top fails `slack`, `clocks` and `record` (26 pass) | ECO lane (EA5) PASS, 30 checks; ECO top (EB5) 30 checks pass, `levels` fails as the top's. In C5: ECO lane PASS, 29 checks; ECO top not built | G1 `88611d6`; C5 `58308d3` |
+| hit throughput | 990 pixels per kcycle | 1000 | 1000 | sign-off bench at every level |
+| 4:1 throughput | 990 pixels per kcycle | 1000 | 1000 | sign-off bench at every level |
+| 4:1 probes | 3960 per kcycle | 4000 | 4000 | sign-off bench at every level |
+| lane hit latency, input register to accumulator | 12 cycles (budget 9) | 9, asserted in the lane | 9, asserted in the lane | every bench run |
+| RTL lines and branches reached by the bench | 90% each | 100% at every level, no exclusion | 100% at both levels | sign-off `coverage` |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | lane 30 and 18, setup 29 and 18, top 30 and 16 | lane 30 and 18, top 30 and 16 | sign-off `mutants` |
+| lane cells (synthesized) | 48,000 x 1.5 | 26,940 (plan 24,000) | 27,244 | sign-off `size` |
+| setup cells (synthesized) | 44,000 x 1.5 | 34,618 (plan 22,000) | as base | sign-off `size` |
+| top cells (synthesized, own logic) | 18,000 x 1.5 | 13,233 (plan 9,000) | 13,676 | sign-off `size` |
+| power at TT on the bench's workload, lane | 21.9 mW | 20.81 mW | 20.82 mW | sign-off `power` |
+| power at TT on the bench's workload, setup | 21.0 mW | 19.99 mW | as base | sign-off `power` |
+| power at TT on the bench's workload, top | 113.0 mW | 107.68 mW | 107.77 mW | sign-off `power` |
+| lane setup and hold slack, extracted | 0 | +33.8 ps, +5.6 ps | +33.6 ps, +5.8 ps | sign-off `slack` |
+| setup partition setup and hold slack, extracted | 0 | +23.4 ps, +1.2 ps | as base | sign-off `slack` |
+| top setup and hold slack, extracted | 0 | +12.9 ps, +5.8 ps | +12.7 ps, +5.8 ps | sign-off `slack` |
+| flat setup and hold slack across the levels | 0 | +12.9 ps (SS), +1.2 ps (FF) | **fails**: setup -29.2 ps at SS (core reset into lane 3); hold +1.2 ps | `make flat-timing`, `make flat-timing-eco` |
+| static IR drop, lane / setup | 0.5% | 0.246% / 0.288% | 0.246% / as base | sign-off `ir` |
+| static IR drop, top | 2.5% (3.0% over the levels) | 1.81% (2.10% with a partition's) | 1.81% (sum not run) | sign-off `ir`, `make check-targets` |
+| port-register skew (SS), lane / setup / top | 47.15 ps | 45.5 ps / 31.4 ps / 30.5 ps | 45.4 ps / as base / 30.7 ps | sign-off `clocks` |
+| clock-pin slew at TT, lane / setup / top | 60 ps | 29.3 ps / 48.2 ps / 52.1 ps | 29.3 ps / as base / 52.1 ps | sign-off `clocks` |
+| signal slew at SS | 320 ps | no pin over at any level | no pin over | sign-off `electrical` |
+| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers after each ECO round | 0 markers after the ECO round | the flow's route and ECO stages |
+| DRC beyond a stock block's classes | 0 | lane 0, setup 0, top 0 | lane 0, top 0 | sign-off `drc` |
+| die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | the same (`[frozen]` check) | sign-off `placement`, `frozen` |
+| starting utilization, lane / setup | 44%, 52% | 43.83%, 52.01% | not run (floorplan frozen) | `make check-targets` |
+| plain channel width, top | 10 um | 4.35 um | not run (floorplan frozen) | `make check-targets` |
+| SLVT share | 25% of cells | lane 7.33%, setup 7.63%, top 0.40% | not run | `make check-targets` |
+| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | lane 2 of 2, setup 2 of 2, top 12 of 12, run by hand after C6 (`runs/excerpts/checks_eco_C6.txt`) | `make scan-shift` |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | lane 5 of 5, setup 3 of 3, top 6 of 6 known, run by hand after C6 | `make reset-four-state` |
+| ECO A margin at the normalize stage | 500 ps | 755.9 ps, 184.7 um2 free | | `make eco-margins-dwe_lane` on C6's lane |
+| ECO equivalence to the patched RTL | proved | | lane and top proved | sign-off `equiv` |
+| ECO disturbance, lane master | 300 cells added or moved | | 69 added, 0 moved | sign-off `frozen` and `goals` |
+| ECO disturbance, top | 300 cells added or moved | | 253 added, 0 moved, 164 removed, 1 resized | sign-off `frozen` and `goals` |
+| sign-off verdict | `SIGNOFF PASS` | lane, setup and top PASS (28, 28 and 29 checks) | ECO lane and ECO top PASS (29 and 30 checks) | `make signoff` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -84,52 +81,42 @@ how each level reached sign-off is in `runs/history.rst`.
 
 ## Status
 
-Release 1.0 at commit `185073d` has its base revision signed off and its
-ECO revision not. Run C2 built it from a clean checkout and gave `SIGNOFF
-PASS` at `dwe_lane`, `dwe_setup`, `dwe_top`, `dwe_lane_eco` and `dwe_top_eco`
-against the limits of release 1.0, which had no power goals, and the
-project's checks passed on the base revision. On the ECO revision the
-project's flat timing fails by 33.0 ps at SS in the functional mode (the core
-reset register into lane 3's victim pointer). Every figure in the table above
-is C2's unless its row names run G1.
+Release 1.1 is open, and release 1.0's base revision at `185073d` (run C2)
+is still the only signed-off design. C6, one `make signoff` from a clean
+checkout of `4fa4762`, gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`,
+`dwe_top`, `dwe_lane_eco` and `dwe_top_eco` against the limits of release
+1.1, power goals included, and the project's checks passed on the base
+revision (`runs/clean_signoff.rst`, C6; `runs/excerpts/signoff_C6.txt`).
+Still open:
 
-Release 1.1 is open. What stands:
+- **ECO revision's flat timing fails** by 29.2 ps at SS in the functional
+  mode, on the core reset register `u_reset_control.setup_rst_n` into lane
+  3's `u_tags.read_enable[1]` (the base revision meets +81.1 ps on the same
+  path). Release 1.0's ECO revision failed on the same path by 33.0 ps, and
+  G1 met +2.8 ps. On C6's ECO top the
+  register's QN net carries 29.5 fF and 6 loads (13.4 fF and 5 in the base)
+  and the inverter after it 16.6 fF (3.0 fF): ECO B hangs its new reset
+  loads on those two nets directly, which adds about 110 ps. The top's own
+  sign-off sees the lane through its timing view, whose `rst_n` budget is a
+  single figure, and passes. Because of this miss the ECO
+  revision is not signed off and release 1.1 is not marked.
+- **ECO revision's scan shift and four-state reset** did not run inside
+  C6's `make signoff`, because the step stops when its flat timing fails.
+  Run by hand on C6's ECO netlists afterwards, they pass (2, 2 and 12
+  chains; 5, 3 and 6 control outputs known;
+  `runs/excerpts/checks_eco_C6.txt`).
+- **`make views`** built both revisions' views from C6 after the sign-off
+  step, and the abstract notch check and every resolved SDC passed
+  (`runs/excerpts/views_C6.txt`). The release is not marked, because of the
+  flat timing miss above.
+- **The picture above is C2's.** `make images` on C6's top draws `u_lane0`,
+  which stands flipped (FS) beside setup, below its place and over `u_lane1`
+  and `u_lane2`, so that drawing was not committed and the generator's
+  handling of flipped instances is open.
 
-- **Built in the working build (G1):** the SRAM clock gating (`88611d6`) and
-  ECO B's buffer for a frozen net's new loads (`e4f7851`). The lane (20.81
-  mW), setup (19.99 mW) and the ECO lane (20.82 mW) meet their power goals
-  with `SIGNOFF PASS`. The top (107.60 mW) and the ECO top (107.69 mW) pass
-  29 and 30 checks and fail only `levels`, which read the partitions' first
-  G1 runs.
-- **Since G1:** the ECO routes take the wires of nets that join their pin
-  beyond a global-routing cell line before they route (`39008ae`, the cause
-  of the DRT-1231 stops), and a fabric reset no longer lets an old status
-  snapshot through (`10a9742`, bench run `fabric_reset_status`). The status
-  fix changes the top's netlist, so the top and ECO B are laid out again.
-- **Clean checkout (C5, `58308d3`):** `dwe_lane`, `dwe_setup` and
-  `dwe_lane_eco` give `SIGNOFF PASS` with G1's figures. The new top fails
-  `slack` (hold -4.8 ps at SS on one scan endpoint), `clocks` (one port
-  register 47.7 ps from the mean against 47.15 ps) and `record` (cell area
-  2.3% over its recorded figure), and passes the other 26 checks. Scan shift
-  and the four-state reset pass at every level, and flat timing fails on the
-  same hold endpoint. ECO B's round was stopped, so the ECO top was not built
-  (`runs/clean_signoff.rst`, `runs/excerpts/signoff_C5.txt`).
-- **After C5:** the top's ECO rounds buffer each endpoint below the hold
-  margin on the extracted routes before the repair, which judged the missed
-  endpoint by its placement estimate, and give a port register clocked
-  more than 40 ps before the mean a clock buffer (`c697e11`). T16 ran one
-  such round on C5's final ECO database: hold +5.8 ps, setup +6.2 ps and
-  port-register skew 30.8 ps in sign-off's `slack` and `clocks`, both of
-  which pass. No whole run holds the change yet.
-- **Open:** one clean `make signoff` of the current commit with `SIGNOFF
-  PASS` at all five levels and the project's checks passing on both
-  revisions, the top's recorded figures renewed on its new layout, then
-  `make views` and the release mark. doc/integration.rst still gives release
-  1.0's figures.
-
-The release check of 1.0 (C3) failed on a race between the project's checks
-under `make -j`, fixed in `e0d4cbd`. Power and the macros' timing before and
-after the gating are in `runs/power.rst`.
+Release 1.0's ECO revision also failed the project's flat timing (33.0 ps
+at SS, `runs/history.rst`). Power and the macros' timing before and after
+the SRAM clock gating are in `runs/power.rst`.
 
 ## Tools
 
@@ -190,7 +177,9 @@ lane with its floorplan check, and `signoff run --early` at every level.
 
 Release 1.0 was built on this machine with
 `make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff`
-in 4 h 37 min.
+in 4 h 37 min. C6 took 5 h 29 min, its partitions with `-j3` and the rest
+with `-j4`, so that the top's layout does not wait behind the partitions'
+sign-off runs.
 
 `build/` is scratch. Every stage is redone when the content of its inputs
 changes.
