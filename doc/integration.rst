@@ -91,9 +91,9 @@ Resets
 - At power-up ``hresetn`` must be held low for its 4 ``hclk`` cycles, with
   ``hclk`` running, before ``rst_n`` is released.
 - A core reset closes ``mesh_ready``, ``req_valid``, ``fill_ready`` and
-  ``pix_valid`` within three ``clk`` edges after ``rst_n`` falls. They open at
-  the 8th ``clk`` edge after the first edge that samples ``rst_n`` high, so
-  the first transfer can complete at the 9th. The registers keep their
+  ``pix_valid`` within three ``clk`` edges after ``rst_n`` falls. Counting the
+  first ``clk`` edge that samples ``rst_n`` high as edge 1, they open at
+  edge 8, so the first transfer can complete at edge 9. The registers keep their
   values, and the configuration is sent to the core again by itself.
 - During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` 0 and
   ``ahb_hrdata`` 0. A transfer in the first ``hclk`` cycle after release is

@@ -351,9 +351,9 @@ synchronizer, for assertion and release, and the synchronized value closes
 every valid and ready of the core ports from a register one cycle later, and
 resets the logic behind them one cycle after that. During a core reset
 ``mesh_ready``, ``req_valid``, ``fill_ready`` and ``pix_valid`` are 0 and no
-transfer completes. They stay 0 until every partition has left reset. They
-open at the 8th ``clk`` edge after the first edge that samples ``rst_n`` high,
-so the first transfer can complete at the 9th. ``rst_n`` must be held low for at least
+transfer completes. They stay 0 until every partition has left reset. Counting
+the first ``clk`` edge that samples ``rst_n`` high as edge 1, they open at
+edge 8, so the first transfer can complete at edge 9. ``rst_n`` must be held low for at least
 16 ``clk`` cycles. In ``test_mode`` the synchronizer is bypassed.
 
 Handshakes may still complete in the first three ``clk`` edges after ``rst_n``

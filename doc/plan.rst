@@ -216,9 +216,10 @@ pixel value does.
 A lane that stalls on a miss holds the tag of its pixel, and the reorder
 buffer cannot retire past it. The base dispatcher stops when the stalled lane
 is in turn with its queue full, 19 tags after that pixel (the stalled lane's
-4 credits). The ECO dispatcher goes on until all 32 entries are in use, 31
-tags past it, so the other lanes keep working through 12 more pixels of each
-stall.
+4 credits). The ECO dispatcher goes on until all 32 entries are in use,
+counted from the first pixel of the stalled pixel's beat (31 tags past a
+stalled first pixel, 30 past a second), so the other lanes keep working
+through 12 or 11 more pixels of each stall.
 
 When the first footprint of a frame leaves, the dispatcher sets a pending
 mark for every lane. Each lane takes the clear bit with its first footprint
