@@ -25,7 +25,21 @@ set eco_reroute_window 3.0
 set eco_compare_support 1
 
 # ECO B's cones take the dispatcher's synchronous reset from the core reset
-# register, which also drives the lanes' rst_n. The new loads of any frozen
-# net with eight or more of them hang behind a buffer of their own.
-set eco_shared_loads 8
+# register, which also drives the lanes' rst_n. Their new loads on a frozen
+# net hang behind a buffer of their own, placed at the net's driver, when
+# they would add 4 fF or more, or when the frozen setup slack at the driver
+# is under 200 ps and they add more than the buffer's pin.
+# - In C6 the register's output and the inverter after it each took one new
+#   load, a buffer 80 um away that carried the new cones; the wires added
+#   15.5 and 13.2 fF (SPEF) and the path into lane 3's tags came 110 ps later,
+#   -29.2 ps in flat timing. 0.2 fF for each um of half-perimeter is what
+#   those wires measured (15.5 fF on about 81 um).
+# - The top reads a lane's reset input through one budget of its view: C6's
+#   top read +143.1 ps at the register where flat timing read +81.1 ps.
+#   200 ps covers those 62 ps, and the push of a kept 4 fF on an INVx1 at SS
+#   (about 22 ps, from the 50 ps and 23 ps that 13.6 fF cost in C6), with
+#   over 100 ps to spare.
+set eco_shared_cap 4.0
+set eco_wire_cap 0.2
+set eco_shared_slack 200.0
 set eco_shared_buffer BUFx4_ASAP7_75t_R

@@ -506,6 +506,22 @@ utl::info FLW 85 "changed endpoints before the ECO: setup slack [lindex $slack_b
 report_worst_slack -max
 report_worst_slack -min
 
+# The frozen design's setup slack at every output pin and input port, read
+# here from its extracted routes. Once a pin joins a net, the net's SPEF
+# parasitics no longer cover it (a probe on C6's top hung a buffer 80 um from
+# the core reset register's output and its slack stayed the same), so the
+# shared-net rule below reads this slack.
+if {[info exists eco_shared_cap]} {
+  set frozen_slack {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    dict set frozen_slack [get_full_name $pin] [get_property $pin slack_max]
+  }
+  foreach port [all_inputs] {
+    dict set frozen_slack [get_full_name $port] [get_property $port slack_max]
+  }
+  utl::info FLW 130 "frozen setup slack read at [dict size $frozen_slack] drivers"
+}
+
 set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
@@ -836,52 +852,6 @@ while {[llength $pending] > 0} {
 }
 utl::info FLW 92 "[llength $removed] cells removed"
 
-# SHARED FROZEN NETS
-# A frozen net that takes at least eco_shared_loads new loads (a level's
-# option) gives them a buffer of their own, so that the frozen paths on it
-# see one more pin and not the new cones. Without it ECO B hung 16 loads on
-# the core reset register, whose path into the lanes then came 75.6 ps later.
-if {[info exists eco_shared_loads]} {
-  set is_new {}
-  foreach inst $new_cells {
-    dict set is_new [$inst getName] 1
-  }
-  set shared {}
-  foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set frozen_driver 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && ![dict exists $is_new [[$other getInst] getName]]} {
-          set frozen_driver 1
-        }
-      }
-      if {$frozen_driver} {
-        dict lappend shared [$net getName] $iterm
-      }
-    }
-  }
-  set buffer_master [[ord::get_db] findMaster $eco_shared_buffer]
-  dict for {name loads} $shared {
-    if {[llength $loads] < $eco_shared_loads} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $buffer_master eco_cell_[incr ::cell_count]]
-    set output [odb::dbNet_create $block eco_net_[incr ::net_count]]
-    [$buffer findITerm A] connect [$block findNet $name]
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lappend new_cells $buffer
-    utl::info FLW 113 "[llength $loads] new loads of $name move behind [$buffer getName]"
-  }
-}
-
 # PLACEMENT
 # Each new cell starts at the mean of what drives its inputs and what its
 # output drives, taken over a few rounds because new cells drive each other,
@@ -938,6 +908,124 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
 }
+# SHARED FROZEN NETS
+# A frozen net that takes new loads gives them a buffer of their own, placed
+# at the net's driver, so that the frozen paths on it see one more pin and a
+# stub of wire. It does so when the new loads would add eco_shared_cap fF or
+# more (their pins, and eco_wire_cap fF for each um that they add to the
+# net's half-perimeter at their starting places), or add more than the
+# buffer's pin where the frozen setup slack at the driver is under
+# eco_shared_slack ps, whatever the number of loads. These are a level's
+# options; without them the step is left out.
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_capacitance {master pin} {
+  set lib_pins [get_lib_pins -quiet */$master/$pin]
+  if {[llength $lib_pins] == 0} {
+    utl::error FLW 131 "no Liberty pin $master/$pin for the shared-net rule"
+  }
+  return [tcl::mathfunc::max {*}[lmap lib_pin $lib_pins {get_property $lib_pin capacitance}]]
+}
+
+if {[info exists eco_shared_cap]} {
+  set shared {}
+  set shared_driver {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![dict exists $is_new [[$other getInst] getName]]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set driver $bterm
+          }
+        }
+      }
+      if {$driver ne ""} {
+        dict lappend shared [$net getName] $iterm
+        dict set shared_driver [$net getName] $driver
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $eco_shared_buffer]
+  set buffer_cap [pin_capacitance $eco_shared_buffer A]
+  set kept 0
+  dict for {name loads} $shared {
+    set net [$block findNet $name]
+    set driver [dict get $shared_driver $name]
+    if {[string match *dbBTerm* $driver]} {
+      set driver_name [$driver getName]
+      set driver_place [box_center [$driver getBBox]]
+    } else {
+      set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      lassign [$driver getAvgXY] found x y
+      set driver_place [list $x $y]
+    }
+    # The database escapes the brackets in a name, and the timer does not.
+    set driver_name [string map {\\ {}} $driver_name]
+    if {![dict exists $frozen_slack $driver_name]} {
+      utl::error FLW 132 "no frozen setup slack for $driver_name, driver of $name"
+    }
+    set slack [dict get $frozen_slack $driver_name]
+    set frozen_points {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $is_new [[$iterm getInst] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend frozen_points [list $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend frozen_points [box_center [$bterm getBBox]]
+    }
+    set new_points [lmap iterm $loads {dict get $places [[$iterm getInst] getName]}]
+    set pins 0.0
+    foreach iterm $loads {
+      set pins [expr {$pins + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+    }
+    set growth [expr {[half_perimeter [concat $frozen_points $new_points]] - [half_perimeter $frozen_points]}]
+    set added [expr {$pins + $eco_wire_cap * [ord::dbu_to_microns $growth]}]
+    set critical [expr {[string is double -strict $slack] && $slack < $eco_shared_slack}]
+    set text [format "%d new loads of %s add %.2f fF, frozen setup slack at %s %s ps" \
+      [llength $loads] $name $added $driver_name [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}]]
+    if {$added < $eco_shared_cap && !($critical && $added > $buffer_cap)} {
+      incr kept
+      utl::info FLW 133 "$text: kept on the net"
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco_cell_[incr ::cell_count]]
+    set output [odb::dbNet_create $block eco_net_[incr ::net_count]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend new_cells $buffer
+    dict set is_new [$buffer getName] 1
+    dict set places [$buffer getName] $driver_place
+    lappend touched $name [$output getName]
+    utl::info FLW 113 "$text: moved behind [$buffer getName] at the driver"
+  }
+  utl::info FLW 134 "[expr {[dict size $shared] - $kept}] of [dict size $shared] frozen nets with new loads given a buffer at their driver"
+}
+
 foreach inst $new_cells {
   $inst setLocation {*}[dict get $places [$inst getName]]
   $inst setPlacementStatus PLACED
