@@ -27,8 +27,9 @@ set eco_compare_support 1
 # ECO B's cones take the dispatcher's synchronous reset from the core reset
 # register, which also drives the lanes' rst_n. Their new loads on a frozen
 # net hang behind a buffer of their own, placed at the net's driver, when
-# they would add 4 fF or more, or when the frozen setup slack at the driver
-# is under 200 ps and they add more than the buffer's pin.
+# the ECO would add 4 fF or more to the net against the frozen design, or
+# when the frozen setup slack at the driver is under 200 ps and it would add
+# more than the buffer's pin.
 # - In C6 the register's output and the inverter after it each took one new
 #   load, a buffer 80 um away that carried the new cones; the wires added
 #   15.5 and 13.2 fF (SPEF) and the path into lane 3's tags came 110 ps later,

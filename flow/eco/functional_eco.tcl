@@ -522,6 +522,59 @@ if {[info exists eco_shared_cap]} {
   utl::info FLW 130 "frozen setup slack read at [dict size $frozen_slack] drivers"
 }
 
+# Helpers of the shared-net rule (SHARED FROZEN NETS below).
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_capacitance {master pin} {
+  set pattern [string map {[ \\[ ] \\] \\ {}} */$master/$pin]
+  set lib_pins [get_lib_pins -quiet $pattern]
+  if {[llength $lib_pins] == 0} {
+    utl::error FLW 131 "no Liberty pin $master/$pin for the shared-net rule"
+  }
+  return [tcl::mathfunc::max {*}[lmap lib_pin $lib_pins {get_property $lib_pin capacitance}]]
+}
+
+
+# The pins of a frozen net that new cells are about to load, kept before the
+# first of them joins it and before the dead gates leave it: the shared-net
+# rule below compares the net's load with them.
+set frozen_before {}
+proc net_pins {net skip} {
+  set points {}
+  set pins 0.0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $skip [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y]
+    if {[$iterm isInputSignal]} {
+      set pins [expr {$pins + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [box_center [$bterm getBBox]]
+  }
+  return [list $points $pins]
+}
+
+proc remember_frozen {net} {
+  global frozen_before eco_shared_cap
+  if {![info exists eco_shared_cap] || $net eq "NULL" || [dict exists $frozen_before [$net getName]]} {
+    return
+  }
+  dict set frozen_before [$net getName] [net_pins $net {}]
+}
+
 set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
@@ -710,6 +763,7 @@ proc build_net {net} {
   lassign [dict get $eco_drivers $net] inst pin
   if {$inst eq ""} {
     set result [[$block findBTerm $pin] getNet]
+    remember_frozen $result
     dict set built $net $result
     return $result
   }
@@ -720,6 +774,7 @@ proc build_net {net} {
       error "cone boundary $inst is not in the database"
     }
     set result [pin_net $db_inst $pin]
+    remember_frozen $result
     dict set built $net $result
     return $result
   }
@@ -735,6 +790,7 @@ proc build_net {net} {
     foreach candidate [dict get $frozen_nets $key] {
       set result [frozen_database_net $candidate]
       if {$result ne ""} {
+        remember_frozen $result
         incr reused
         dict set built $net $result
         return $result
@@ -911,31 +967,13 @@ for {set round 0} {$round < 8} {incr round} {
 # SHARED FROZEN NETS
 # A frozen net that takes new loads gives them a buffer of their own, placed
 # at the net's driver, so that the frozen paths on it see one more pin and a
-# stub of wire. It does so when the new loads would add eco_shared_cap fF or
-# more (their pins, and eco_wire_cap fF for each um that they add to the
-# net's half-perimeter at their starting places), or add more than the
-# buffer's pin where the frozen setup slack at the driver is under
-# eco_shared_slack ps, whatever the number of loads. These are a level's
+# stub of wire. It does so, whatever the number of loads, when the ECO would
+# add eco_shared_cap fF or more to the net against the frozen design (the
+# pins that it adds less those that the dead gates took, and eco_wire_cap fF
+# for each um that the half-perimeter grows, with the new cells at their
+# starting places), or more than the buffer's pin where the frozen setup
+# slack at the driver is under eco_shared_slack ps. These are a level's
 # options; without them the step is left out.
-proc half_perimeter {points} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc box_center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_capacitance {master pin} {
-  set lib_pins [get_lib_pins -quiet */$master/$pin]
-  if {[llength $lib_pins] == 0} {
-    utl::error FLW 131 "no Liberty pin $master/$pin for the shared-net rule"
-  }
-  return [tcl::mathfunc::max {*}[lmap lib_pin $lib_pins {get_property $lib_pin capacitance}]]
-}
-
 if {[info exists eco_shared_cap]} {
   set shared {}
   set shared_driver {}
@@ -984,23 +1022,16 @@ if {[info exists eco_shared_cap]} {
       utl::error FLW 132 "no frozen setup slack for $driver_name, driver of $name"
     }
     set slack [dict get $frozen_slack $driver_name]
-    set frozen_points {}
-    foreach iterm [$net getITerms] {
-      if {![dict exists $is_new [[$iterm getInst] getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend frozen_points [list $x $y]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      lappend frozen_points [box_center [$bterm getBBox]]
-    }
+    set before [expr {[dict exists $frozen_before $name] ? [dict get $frozen_before $name] : [net_pins $net $is_new]}]
+    lassign $before before_points before_pins
+    lassign [net_pins $net $is_new] kept_points kept_pins
     set new_points [lmap iterm $loads {dict get $places [[$iterm getInst] getName]}]
-    set pins 0.0
+    set new_pins 0.0
     foreach iterm $loads {
-      set pins [expr {$pins + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+      set new_pins [expr {$new_pins + [pin_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
     }
-    set growth [expr {[half_perimeter [concat $frozen_points $new_points]] - [half_perimeter $frozen_points]}]
-    set added [expr {$pins + $eco_wire_cap * [ord::dbu_to_microns $growth]}]
+    set growth [expr {[half_perimeter [concat $kept_points $new_points]] - [half_perimeter $before_points]}]
+    set added [expr {$kept_pins + $new_pins - $before_pins + $eco_wire_cap * [ord::dbu_to_microns $growth]}]
     set critical [expr {[string is double -strict $slack] && $slack < $eco_shared_slack}]
     set text [format "%d new loads of %s add %.2f fF, frozen setup slack at %s %s ps" \
       [llength $loads] $name $added $driver_name [expr {[string is double -strict $slack] ? [format %.1f $slack] : $slack}]]
