@@ -20,13 +20,14 @@ credit) to the frozen routed databases of the base revision.
 
 ![dwe_top routed](doc/images/dwe_top_routed.png)
 
-The routed top of run C2 (commit `185073d`), drawn from its final DEF by
-`doc/images/draw_layout.py` (`make images`). The L of 449.28 x 224.64 um has
-its notch at the upper right. Setup and LANE0 are in the upper row, TOP-W
-with the dispatcher, reorder buffer and miss arbiter is at the west end of
-the spine, and LANE1 to LANE3 are in the lower row. The top's own wiring is
-drawn in full colour and the partitions' wiring dimmed. The routed
-partitions and the placed levels, all of run C2, are in `doc/images/`.
+The routed top of run C6 (commit `4fa4762`), drawn from its final DEF by
+`doc/images/draw_layout.py` with the arguments of `make images`, run by hand
+on C6's build. The L of 449.28 x 224.64 um has its notch at the upper right.
+Setup and LANE0 (placed flipped, FS) are in the upper row, TOP-W with the
+dispatcher, reorder buffer and miss arbiter is at the west end of the spine,
+and LANE1 to LANE3 are in the lower row. The top's own wiring is drawn in
+full colour and the partitions' wiring dimmed. The routed partitions and the
+placed levels, all of run C6, are in `doc/images/`.
 
 ## Results
 
@@ -109,11 +110,6 @@ Still open:
   step, and the abstract notch check and every resolved SDC passed
   (`runs/excerpts/views_C6.txt`). The release is not marked, because of the
   flat timing miss above.
-- **The picture above is C2's.** `make images` on C6's top draws `u_lane0`,
-  which stands flipped (FS) beside setup, below its place and over `u_lane1`
-  and `u_lane2`, so that drawing was not committed and the generator's
-  handling of flipped instances is open.
-
 Release 1.0's ECO revision also failed the project's flat timing (33.0 ps
 at SS, `runs/history.rst`). Power and the macros' timing before and after
 the SRAM clock gating are in `runs/power.rst`.
