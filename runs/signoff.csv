@@ -69,10 +69,10 @@ dwe_top_eco,bench_aniso4_pixels_per_kcycle,1000
 dwe_top_eco,bench_aniso4_probes_per_kcycle,4000
 dwe_top_eco,bench_cycles,35562
 dwe_top_eco,bench_hit_pixels_per_kcycle,1000
-dwe_top_eco,cell_area_um2,3208.14
+dwe_top_eco,cell_area_um2,3211.32
 dwe_top_eco,core_area_um2,98033.6
 dwe_top_eco,die_area_um2,100926
-dwe_top_eco,eco_cells_added_or_moved,253
+dwe_top_eco,eco_cells_added_or_moved,285
 dwe_top_eco,excepted_endpoints,388
 dwe_top_eco,exceptions,18
 dwe_top_eco,hold_slack_ns,0.006258
