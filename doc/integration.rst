@@ -8,13 +8,14 @@ base and the ECO revision, with the same outline, pins and registers. The
 ports and registers are specified in the interface document, and the
 floorplan and clocking in the plan.
 
-The figures below are those of release 1.1, run C6 of commit ``4fa4762``,
-which built both revisions from a clean checkout (``runs/clean_signoff.rst``,
-C6). Every level of both revisions gives SIGNOFF PASS, and the
-project's checks pass on the base revision. On the ECO revision the
-project's flat timing fails by 29.2 ps at SS in the functional mode, on the
-core reset register into lane 3's tag read enable, so release 1.1 is not
-marked and the ECO revision is not signed off. Release 1.0's base revision
+The base revision's figures below are those of release 1.1, run C6 of
+commit ``4fa4762``, which built both revisions from a clean checkout
+(``runs/clean_signoff.rst``, C6). The ECO top's figures are those of run
+EB6, which applied ECO B again on C6's base top with the functional ECO of
+``3be6027`` in C6's build (``runs/history.rst``, Release 1.1). Every level
+of both revisions gives SIGNOFF PASS, and the project's checks pass on both
+revisions. The ECO revision has not yet passed in a clean run of the
+current commit, so release 1.1 is not marked. Release 1.0's base revision
 (``185073d``, run C2) is the earlier signed-off release.
 
 Clocks
@@ -177,8 +178,8 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 In C6 every path of the top, the port paths with these budgets included,
 meets setup with +12.9 ps at SS and hold with +5.8 ps at FF, and its port
 registers stand within 30.5 ps of the mean arrival (limit 47.15 ps). The
-ECO revision's top meets +12.7 ps and +5.8 ps, with its port registers within
-30.7 ps.
+ECO revision's top meets +15.0 ps and +5.9 ps in EB6, with its port
+registers within 28.9 ps.
 
 Each partition port has 45% of the period (424 ps) outside it, in both
 directions. With that budget included, every lane path meets setup with
@@ -187,8 +188,8 @@ stand within 45.5 ps of the mean arrival. Setup meets +23.4 ps and +1.2 ps,
 with its port registers within 31.4 ps. Flat timing of the three levels'
 sign-off netlists and parasitics meets +12.9 ps at SS and +1.2 ps at FF,
 and the worst path through a partition pin has +1.4 ps of hold. In the ECO
-revision flat timing fails setup by 29.2 ps at SS, on the core reset into
-lane 3, and meets hold with +1.2 ps.
+revision (EB6) flat timing meets +15.0 ps at SS and +1.1 ps at FF, and the
+worst path through a partition pin has +1.1 ps of hold.
 
 Floorplan and pins
 ------------------
@@ -314,8 +315,9 @@ floorplan and the abstracts' pins do not change.
      - as specified
      - the same
 
-ECO A added 69 cells to the lane master and moved none. ECO B added 253
-cells to the top, removed 164, resized one and moved none. Setup is the
+ECO A added 69 cells to the lane master and moved none. ECO B added 285
+cells to the top in EB6 (247 gates, 33 buffers that keep new loads off
+frozen nets, 5 hold buffers), removed 164 and moved none. Setup is the
 same in both revisions.
 
 Views
@@ -365,5 +367,6 @@ The SRAM macros have no layout of their own in the kit, so their cells in
 the GDS are empty.
 
 ``make views`` has built both revisions' views from C6, the clean checkout
-of ``4fa4762``. Both top abstracts passed the notch check, and every
-resolved SDC read back alone (``runs/excerpts/views_C6.txt``).
+of ``4fa4762``, and the ECO revision's again after EB6. Both top abstracts
+passed the notch check, and every resolved SDC read back alone
+(``runs/excerpts/views_C6.txt``, ``runs/excerpts/views_EB6.txt``).

@@ -5,8 +5,7 @@ C6, the release run of 1.1 at ``4fa4762``
 ------------------------------------------
 
 C6 is ``make signoff`` in a fresh clone of ``4fa4762`` with an empty build
-folder, on the machine of C5 and with no ``../shared`` beside it (so
-``lock`` is not applicable), started at 22:57 UTC on 2026-12-27. It ran in
+folder, on the machine of C5 and without the locked limits beside the checkout (so ``lock`` is not applicable), started at 22:57 UTC on 2026-12-27. It ran in
 three parts:
 
 - ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
@@ -135,14 +134,20 @@ goes:
      - the same cells, +10 ps from the slower slew
      -
 
-ECO B hangs new loads of the core reset directly on the register's output
-and on the inverter after it, where the functional ECO's step that moves a
-frozen net's new loads behind a buffer (FLW-0113) did not act. The top's
-sign-off reads lane 3 through the lane's timing view, whose ``rst_n`` input
-carries one budget for every register behind it, and passes. The fix
-belongs in the functional ECO (the new loads of these nets behind a buffer
-of their own), followed by ECO B, the ECO top's sign-off and
-``checks-eco`` again; it has not been made.
+The functional ECO's step that moves a frozen net's new loads behind a
+buffer (FLW-0113) acted on both nets: the register's output took a BUFx4
+for 15 new loads, and the inverter's output one for 30. It acted because
+each net took eight or more new loads, and it left the buffers where the
+placement put every new cell, at the mean of what it connects, among the
+new loads about 80 um from the register. So the two frozen nets each
+carried that wire: 15.5 and 13.2 fF more than in the base (SPEF of the two
+tops). The top's sign-off reads lane 3 through the lane's timing view, whose
+``rst_n`` input carries one budget for every register behind it (+143.1 ps
+at the register in the base top's own timing, against +81.1 ps flat), and
+passes. The mend (``01521cb``, ``3be6027``) places such a buffer at the
+frozen driver and decides by the load that the ECO adds to the net and by
+the frozen slack at the driver, not by the number of loads; run EB6
+applies it to C6's base top.
 
 Because ``checks-eco`` runs
 its scan shift and four-state reset after flat timing, they did not run in
@@ -170,7 +175,7 @@ C5, the release run of 1.1 at ``58308d3`` (failed at the top)
 
 C5 is ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
 signoff`` in a fresh clone with an empty build folder, on a new machine and
-with no ``../shared`` beside it (so ``lock`` is not applicable). It ran in two
+without the locked limits beside the checkout (so ``lock`` is not applicable). It ran in two
 parts, because the status-crossing fix (``10a9742``) was written while the
 partitions were laid out:
 
@@ -300,7 +305,7 @@ C4, the release run of 1.1 at ``9fc6c87`` (unfinished at the stop)
 
 C4 is ``make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4
 signoff`` in a fresh clone of ``9fc6c87`` with an empty build folder and no
-``../shared`` beside it (so sign-off's ``lock`` check is not applicable),
+the locked limits beside the checkout (so sign-off's ``lock`` check is not applicable),
 started at 03:59 UTC on 2026-12-27. It ran beside the runs D1, D2 and D3 of
 the DRT-1231 fix (``runs/top_routing.rst``), which slowed its partitions by
 about 40 minutes. The session's stop ends it; at the stop, at 09:50 UTC, the top's sign-off run was in progress and ECO B's

@@ -188,9 +188,14 @@ Release 1.1
 Release 1.1 is open. C6, one ``make signoff`` from a clean checkout of
 ``4fa4762``, gave ``SIGNOFF PASS`` at all five levels against release 1.1's
 limits, power goals included, and the project's checks passed on the base
-revision. The ECO revision's flat timing fails by 29.2 ps at SS on the core
-reset into lane 3, so the ECO revision is not signed off and the release is
-not marked (``runs/clean_signoff.rst``, C6; ``runs/excerpts/signoff_C6.txt``)::
+revision. The ECO revision's flat timing failed by 29.2 ps at SS on the core
+reset into lane 3 (``runs/clean_signoff.rst``, C6;
+``runs/excerpts/signoff_C6.txt``). The functional ECO was mended for it
+(``01521cb``, ``3be6027``), and run EB6 applied ECO B again on C6's base top
+with the mend: the ECO revision then passes its sign-off runs and the
+project's checks, flat timing included. EB6 ran in C6's build and is not a
+clean run, so the release is not marked until one ``make signoff`` of the
+current commit passes. C6's verdicts::
 
     SIGNOFF PASS dwe_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dwe_setup: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -206,6 +211,53 @@ not marked (``runs/clean_signoff.rst``, C6; ``runs/excerpts/signoff_C6.txt``)::
   before the fix, with ``FRAME_COUNT`` reading 3 for six cycles where 60 or
   61 frames had ended, and passes after it in both revisions
   (``runs/excerpts/bench_fabric_reset_status.txt``).
+- **ECO B's shared frozen nets.** In C6 the functional ECO had moved the
+  new loads of four frozen nets behind a BUFx4 of their own, the core reset
+  register's output (15 loads) and the inverter after it (30) among them,
+  because each took eight or more. Like every new cell, the buffers were
+  placed at the mean of what they connect, about 80 um from the register
+  among the new loads, so the frozen nets carried that wire: 15.5 and 13.2
+  fF more than in the base (SPEF), and the path into lane 3's
+  ``u_tags.read_enable[1]`` came 110 ps later than the base's +81.1 ps. The
+  top's own sign-off reads the lane's ``rst_n`` through one budget of its
+  timing view, which read +143.1 ps at the register, and passed.
+
+  The mend decides by load, not by count. The functional ECO reads the
+  frozen setup slack at every driver before it edits anything, and keeps
+  the pins and places of each frozen net before the first new cell loads
+  it. After the new cells' starting places are found, a net whose load the
+  ECO raises by 4 fF or more (pins added less pins that the dead gates
+  take, and 0.2 fF per um of half-perimeter growth), or by more than a
+  buffer pin where the frozen slack at the driver is under 200 ps, gets a
+  BUFx4 for its new loads, placed at the driver (the top's
+  ``functional_eco_options.tcl`` gives the figures and their basis). A
+  first version measured against the net after the dead gates had taken
+  their loads, gave 57 of 74 nets a buffer (304 cells before the round,
+  over the limit of 300) and was stopped before routing.
+
+  EB6, in C6's build: ``make dwe_top.eco`` (the lane's functional ECO
+  database was touched, since the lane has no shared-net options and its
+  step is unchanged; its final stage still ran again and wrote its GDS),
+  then the two ECO levels' whole runs and ``make -k checks-eco``. 33 of the
+  74 nets took a buffer at their driver (``runs/excerpts/eco_shared_EB6.txt``).
+  The functional ECO routed to 0 markers with +56.5 ps of setup and +15.7
+  ps of hold at its changed endpoints (C6: +216.8 and +12.1 ps: the new
+  cones now reach their far loads through the buffer), and the round to 0
+  markers with 5 hold buffers. ECO B added 285 cells (limit 300), removed
+  164 and moved none. The ECO top's first whole run failed ``levels`` and
+  ``record`` (power 24.52 mW), because the ECO lane's GDS had been written
+  again since the ECO lane's own run; after the ECO lane's run was
+  repeated (SIGNOFF PASS, figures as C6), the ECO top's gave
+  ``SIGNOFF PASS`` with 30 checks: +15.0 ps and +5.9 ps, 107.81 mW,
+  port-register skew 28.9 ps, IR 1.81% (``runs/excerpts/signoff_EB6.txt``).
+  ``checks-eco`` passed: flat timing +15.0 ps at SS and +1.1 ps at FF, the
+  core reset into lane 3 at +65.6 ps with the register's output at 15.4 fF
+  and the inverter's at 3.7 fF (13.4 and 3.0 in the base), scan shift 2, 2
+  and 12 chains, the four-state reset 5, 3 and 6 outputs known
+  (``runs/excerpts/checks_eco_EB6.txt``). ``make views`` made the ECO
+  revision's views again (``runs/excerpts/views_EB6.txt``). The ECO top's
+  recorded cell area and ECO cell count were renewed from EB6's database
+  before its whole run (``8698ed4``).
 - C5, the clean run of ``58308d3``, signed off the lane, setup and the ECO
   lane. The top failed hold by 4.8 ps at one scan endpoint, port-register
   skew by 0.5 ps and its recorded cell area. The ECO stage's fix

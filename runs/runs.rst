@@ -572,6 +572,16 @@ row says so).
      - 0
      - lane 0 markers after the ECO stage
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - EB6
+     - ``dwe_top`` ECO revision (and ``dwe_lane_eco``'s run again)
+     - ECO B again on C6's base top in C6's build, with the functional ECO of ``3be6027`` (33 of 74 frozen nets with new loads behind a BUFx4 at their driver); ``make dwe_top.eco`` with 12 router threads, then ``signoff run`` of ``dwe_lane_eco`` and ``dwe_top_eco`` (12 threads) and ``make -k checks-eco``; not a clean run
+     - ECO lane and ECO top **SIGNOFF PASS** (29 and 30 checks); ECO flat timing **passes** (+15.0 ps at SS, +65.6 ps on the core reset into lane 3, where C6 failed by 29.2 ps); scan shift and four-state reset pass. The first whole run of the ECO top failed ``levels`` and ``record`` (power 24.52 mW), because the ECO lane's final stage had written its GDS again; the ECO lane's run was repeated and the ECO top's then passed
+     - ECO top +15.0
+     - 0
+     - ECO top +5.9; flat +1.1
+     - 0
+     - functional ECO 1,295, 492, 460, 0 markers; round 477, 339, 336, 0
+     - ECO B 285 added (247 gates, 33 shared-net buffers, 5 hold buffers), 164 removed, 0 resized, 0 moved; 3,211.3 um2; 107.81 mW; port-register skew 28.9 ps; ``runs/excerpts/signoff_EB6.txt``, ``checks_eco_EB6.txt``, ``eco_shared_EB6.txt``, ``views_EB6.txt``
    * - C6
      - both revisions, every level
      - release run of 1.1: ``make signoff`` in a clean clone of ``4fa4762`` (partitions with ``-j3``, the rest with ``-j4``; 12 router and sign-off threads, 4 beside a layout), from 22:57 UTC; the clone took ``b1d5f66``, ``a116579`` and ``9b80a53`` (``runs/signoff.csv`` only) while it ran
