@@ -8,15 +8,11 @@ base and the ECO revision, with the same outline, pins and registers. The
 ports and registers are specified in the interface document, and the
 floorplan and clocking in the plan.
 
-The base revision's figures below are those of release 1.1, run C6 of
-commit ``4fa4762``, which built both revisions from a clean checkout
-(``runs/clean_signoff.rst``, C6). The ECO top's figures are those of run
-EB6, which applied ECO B again on C6's base top with the functional ECO of
-``3be6027`` in C6's build (``runs/history.rst``, Release 1.1). Every level
-of both revisions gives SIGNOFF PASS, and the project's checks pass on both
-revisions. The ECO revision has not yet passed in a clean run of the
-current commit, so release 1.1 is not marked. Release 1.0's base revision
-(``185073d``, run C2) is the earlier signed-off release.
+The figures below are those of release 1.1, run C7 of commit
+``f678ffb``, which built both revisions from a clean checkout
+(``runs/clean_signoff.rst``, C7). Every level of both revisions gives
+SIGNOFF PASS, and the project's checks pass on both revisions. Release 1.0's
+base revision (``185073d``, run C2) is the earlier signed-off release.
 
 Clocks
 ------
@@ -52,7 +48,7 @@ and hold also at FF.
 The block builds its own clock trunk from the ``clk`` pin to the partitions
 and balances its own registers against them, so the SoC only has to deliver
 ``clk`` to the pin. The targets check reads these insertion delays and
-skews from sign-off in C6.
+skews from sign-off in C7.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +171,11 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
      - west, at the spine, M4
      - ``rst_n`` bounded to one core period
 
-In C6 every path of the top, the port paths with these budgets included,
+In C7 every path of the top, the port paths with these budgets included,
 meets setup with +12.9 ps at SS and hold with +5.8 ps at FF, and its port
 registers stand within 30.5 ps of the mean arrival (limit 47.15 ps). The
-ECO revision's top meets +15.0 ps and +5.9 ps in EB6, with its port
-registers within 28.9 ps.
+ECO revision's top meets +15.0 ps and +5.9 ps, with its port registers
+within 28.9 ps.
 
 Each partition port has 45% of the period (424 ps) outside it, in both
 directions. With that budget included, every lane path meets setup with
@@ -188,7 +184,7 @@ stand within 45.5 ps of the mean arrival. Setup meets +23.4 ps and +1.2 ps,
 with its port registers within 31.4 ps. Flat timing of the three levels'
 sign-off netlists and parasitics meets +12.9 ps at SS and +1.2 ps at FF,
 and the worst path through a partition pin has +1.4 ps of hold. In the ECO
-revision (EB6) flat timing meets +15.0 ps at SS and +1.1 ps at FF, and the
+revision flat timing meets +15.0 ps at SS and +1.1 ps at FF, and the
 worst path through a partition pin has +1.1 ps of hold.
 
 Floorplan and pins
@@ -316,7 +312,7 @@ floorplan and the abstracts' pins do not change.
      - the same
 
 ECO A added 69 cells to the lane master and moved none. ECO B added 285
-cells to the top in EB6 (247 gates, 33 buffers that keep new loads off
+cells to the top (247 gates, 33 buffers that keep new loads off
 frozen nets, 5 hold buffers), removed 164 and moved none. Setup is the
 same in both revisions.
 
@@ -366,7 +362,6 @@ netlist. ``make views-sdc-test`` shows both refusals on bad inputs.
 The SRAM macros have no layout of their own in the kit, so their cells in
 the GDS are empty.
 
-``make views`` has built both revisions' views from C6, the clean checkout
-of ``4fa4762``, and the ECO revision's again after EB6. Both top abstracts
-passed the notch check, and every resolved SDC read back alone
-(``runs/excerpts/views_C6.txt``, ``runs/excerpts/views_EB6.txt``).
+``make views`` has built both revisions' views from C7, the clean checkout
+of ``f678ffb``. Both top abstracts passed the notch check, and every
+resolved SDC read back alone (``runs/excerpts/views_C7.txt``).

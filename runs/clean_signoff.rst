@@ -1,8 +1,81 @@
 Clean-checkout sign-off runs
 ============================
 
-C6, the release run of 1.1 at ``4fa4762``
+C7, the release run of 1.1 at ``f678ffb``
 ------------------------------------------
+
+C7 is ``make -j4 ROUTE_THREADS=12 SIGNOFF_THREADS=12
+SIGNOFF_SIDE_THREADS=4 signoff`` in a fresh clone of ``f678ffb`` with an
+empty build folder and an empty home folder, on the machine of C5 and C6 and
+without the locked limits beside the checkout (so ``lock`` is not
+applicable). It ran as one make invocation from 10:59 UTC on 2026-12-28 and
+exited 0 at 16:34 UTC (5 h 35 min), with nothing else heavy on the machine; ``make
+-j2 views`` followed. No commit was taken into the clone while it ran: the
+recorded figures in ``runs/signoff.csv`` were already those of C6's top
+(``a116579``) and of EB6's ECO top (``8698ed4``), and C7's layouts repeat
+them.
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - ``dwe_lane``
+     - **SIGNOFF PASS**, 28 checks
+     - 20.81 mW, +33.8 ps setup at SS, +5.6 ps hold at FF, IR 0.246%, port-register skew 45.5 ps
+   * - ``dwe_setup``
+     - **SIGNOFF PASS**, 28 checks
+     - 19.99 mW, +23.4 ps and +1.2 ps, IR 0.288%, 31.4 ps
+   * - ``dwe_lane_eco``
+     - **SIGNOFF PASS**, 29 checks
+     - 20.82 mW, +33.6 ps and +5.8 ps, 69 cells added, none moved; equivalence proved
+   * - ``dwe_top``
+     - **SIGNOFF PASS**, 29 checks
+     - 107.68 mW, +12.9 ps and +5.8 ps, IR 1.81%, port-register skew 30.5 ps, clock slew 52.1 ps at TT, 13,233 synthesized cells, 3,198.9 um2 placed
+   * - ``dwe_top_eco``
+     - **SIGNOFF PASS**, 30 checks
+     - 107.81 mW, +15.0 ps and +5.9 ps, IR 1.81%, 28.9 ps; 285 cells added, 164 removed, none resized or moved, 3,211.3 um2 placed; equivalence proved
+
+Each sign-off report's figures, run times aside, are those of C6's
+partitions and ECO lane and of C6's top, and of EB6's ECO top
+(``report.json`` of each level compared figure by figure).
+
+The layouts repeat the earlier runs of the same inputs. The partitions
+repeat C6's (and C5's) figure for figure. The top's final DEF and netlist
+are byte for byte those of C6, and its SPEF differs only in its date line.
+ECO B's functional ECO repeats EB6 line for line: the frozen setup slack
+read at 23,459 drivers, 247 cells added and 164 removed, 33 of the 74
+frozen nets with new loads behind a BUFx4 at their driver, routed to 0
+markers with +56.5 ps of setup and +15.7 ps of hold at the changed
+endpoints. Its round of the ECO stage repeats EB6's (5 hold buffers; 477, 339, 336,
+0 markers), and the ECO top's final DEF and netlist are byte for byte
+EB6's.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+Every step of the recipe exited 0 (``runs/excerpts/signoff_C7.txt``). On
+the base revision scan shift (2, 2 and 12 chains), the four-state reset (5,
+3 and 6 control outputs known), flat timing (+12.9 ps at SS, +1.2 ps at FF,
++1.4 ps of hold through a partition pin) and check-targets (IR 2.10% over
+the levels) passed, as in C6. On the ECO revision flat timing passed with
++15.0 ps at SS and +1.1 ps at FF, the core reset into lane 3 at +65.6 ps
+with the register's output net at 15.4 fF and the inverter's at 3.7 fF;
+scan shift (2, 2 and 12 chains) and the four-state reset (5, 3 and 6
+control outputs known) passed (``runs/excerpts/checks_eco_C7.txt``).
+``make -j2 views`` then built both revisions' views; both top abstracts
+passed the notch check and every resolved SDC read back alone
+(``runs/excerpts/views_C7.txt``).
+
+C7 closes the ECO revision's flat timing that C6 failed by 29.2 ps (below),
+with the functional ECO of ``01521cb`` and ``3be6027``; ``signoff/pending``
+is empty.
+
+C6, the earlier clean run of 1.1 at ``4fa4762``
+-------------------------------------------------
 
 C6 is ``make signoff`` in a fresh clone of ``4fa4762`` with an empty build
 folder, on the machine of C5 and without the locked limits beside the checkout (so ``lock`` is not applicable), started at 22:57 UTC on 2026-12-27. It ran in

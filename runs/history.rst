@@ -185,17 +185,15 @@ What failed or went unchecked
 Release 1.1
 -----------
 
-Release 1.1 is open. C6, one ``make signoff`` from a clean checkout of
-``4fa4762``, gave ``SIGNOFF PASS`` at all five levels against release 1.1's
-limits, power goals included, and the project's checks passed on the base
-revision. The ECO revision's flat timing failed by 29.2 ps at SS on the core
-reset into lane 3 (``runs/clean_signoff.rst``, C6;
-``runs/excerpts/signoff_C6.txt``). The functional ECO was mended for it
-(``01521cb``, ``3be6027``), and run EB6 applied ECO B again on C6's base top
-with the mend: the ECO revision then passes its sign-off runs and the
-project's checks, flat timing included. EB6 ran in C6's build and is not a
-clean run, so the release is not marked until one ``make signoff`` of the
-current commit passes. C6's verdicts::
+Release 1.1 is signed off in C7, one ``make signoff`` from a clean
+checkout of ``f678ffb``: ``SIGNOFF PASS`` at all five levels against release
+1.1's limits, power goals included, and the project's checks pass on both
+revisions (``runs/clean_signoff.rst``, C7; ``runs/excerpts/signoff_C7.txt``).
+The earlier clean run C6, of ``4fa4762``, had signed off every level but
+failed the ECO revision's flat timing by 29.2 ps at SS on the core reset
+into lane 3. The functional ECO was mended for it (``01521cb``,
+``3be6027``) and shown on C6's base top in run EB6, which was not a clean
+run. C7's verdicts::
 
     SIGNOFF PASS dwe_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dwe_setup: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -203,6 +201,13 @@ current commit passes. C6's verdicts::
     SIGNOFF PASS dwe_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     SIGNOFF PASS dwe_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
+- C7 (``runs/clean_signoff.rst``, C7) repeats C6's base layouts and EB6's
+  ECO B, and every step of the recipe exited 0: the ECO revision's flat
+  timing meets +15.0 ps at SS and +1.1 ps at FF, its scan shift and
+  four-state reset pass, and ECO B added 285 cells (limit 300) and moved
+  none. ``make views`` built both revisions' views
+  (``runs/excerpts/views_C7.txt``), and the row of ``signoff/pending`` was
+  removed.
 - The SRAM clock gating (``88611d6``) takes the power of every level under
   its goal: lane 20.81 mW (goal 21.9), setup 19.99 mW (21.0), top
   107.68 mW (113.0), and 107.77 mW in the ECO top (``runs/power.rst``).

@@ -572,6 +572,16 @@ row says so).
      - 0
      - lane 0 markers after the ECO stage
      - ``runs/top_routing.rst`` "DRT-1231 at its cause (D1)", ``runs/excerpts/drt1231_D1.txt``; not yet in a whole run
+   * - C7
+     - both revisions, every level
+     - release run of 1.1: ``make -j4 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff`` in a clean clone of ``f678ffb`` with an empty build and home folder, from 10:59 UTC, one make invocation, then ``make -j2 views``
+     - all five levels **SIGNOFF PASS** (28, 28, 29, 29, 30 checks); every step exits 0, the project's checks pass on both revisions (ECO flat timing +15.0 ps at SS, +65.6 ps on the core reset into lane 3); release 1.1 signed off
+     - +33.8, +23.4, +33.6; top +12.9, ECO top +15.0
+     - 0
+     - +5.6, +1.2, +5.8; top +5.8, ECO top +5.9; flat +1.2 and +1.1
+     - 0
+     - every final DEF byte for byte as C6 (base) and EB6 (ECO top); 0 markers
+     - top 3,198.9 um2, 107.68 mW; ECO top 3,211.3 um2, 107.81 mW; ECO B 285 added, 164 removed, 0 resized, 0 moved; 5 h 35 min; ``runs/clean_signoff.rst`` "C7", ``runs/excerpts/signoff_C7.txt``, ``checks_eco_C7.txt``, ``views_C7.txt``
    * - EB6
      - ``dwe_top`` ECO revision (and ``dwe_lane_eco``'s run again)
      - ECO B again on C6's base top in C6's build, with the functional ECO of ``3be6027`` (33 of 74 frozen nets with new loads behind a BUFx4 at their driver); ``make dwe_top.eco`` with 12 router threads, then ``signoff run`` of ``dwe_lane_eco`` and ``dwe_top_eco`` (12 threads) and ``make -k checks-eco``; not a clean run

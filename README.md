@@ -27,18 +27,15 @@ Setup and LANE0 (placed flipped, FS) are in the upper row, TOP-W with the
 dispatcher, reorder buffer and miss arbiter is at the west end of the spine,
 and LANE1 to LANE3 are in the lower row. The top's own wiring is drawn in
 full colour and the partitions' wiring dimmed. The routed partitions and the
-placed levels, all of run C6, are in `doc/images/`.
+placed levels, all of run C6, are in `doc/images/`. The release run C7 wrote
+the same final DEFs and placed databases at every level, byte for byte.
 
 ## Results
 
-The base revision's figures and the ECO lane's are from release 1.1's run
-C6: one `make signoff` in a clean clone of `4fa4762`, which built both
-revisions from the RTL (`runs/clean_signoff.rst`, C6). During the run the
-clone was moved on to `b1d5f66`, `a116579` and `9b80a53`, which change only
-`runs/signoff.csv`. The ECO top's figures and the ECO revision's checks are
-from run EB6, ECO B applied again on C6's base top with the functional ECO
-of `3be6027`, in C6's build and not from a clean checkout
-(`runs/history.rst`, Release 1.1). The limits are those of release 1.1.
+The figures are from release 1.1's run C7: one `make signoff` in a clean
+clone of `f678ffb`, which built both revisions from the RTL and ran the
+project's checks on both (`runs/clean_signoff.rst`, C7;
+`runs/excerpts/signoff_C7.txt`). The limits are those of release 1.1.
 Setup slack is at SS (0.63 V, 100 C) with 5% OCV, and hold at FF unless the
 row says otherwise. The ECO revision uses the base revision's setup
 partition unchanged.
@@ -56,29 +53,29 @@ partition unchanged.
 | top cells (synthesized, own logic) | 18,000 x 1.5 | 13,233 (plan 9,000) | 13,676 | sign-off `size` |
 | power at TT on the bench's workload, lane | 21.9 mW | 20.81 mW | 20.82 mW | sign-off `power` |
 | power at TT on the bench's workload, setup | 21.0 mW | 19.99 mW | as base | sign-off `power` |
-| power at TT on the bench's workload, top | 113.0 mW | 107.68 mW | 107.81 mW (EB6) | sign-off `power` |
+| power at TT on the bench's workload, top | 113.0 mW | 107.68 mW | 107.81 mW | sign-off `power` |
 | lane setup and hold slack, extracted | 0 | +33.8 ps, +5.6 ps | +33.6 ps, +5.8 ps | sign-off `slack` |
 | setup partition setup and hold slack, extracted | 0 | +23.4 ps, +1.2 ps | as base | sign-off `slack` |
-| top setup and hold slack, extracted | 0 | +12.9 ps, +5.8 ps | +15.0 ps, +5.9 ps (EB6) | sign-off `slack` |
-| flat setup and hold slack across the levels | 0 | +12.9 ps (SS), +1.2 ps (FF) | +15.0 ps (SS), +1.1 ps (FF) in EB6; C6 failed by 29.2 ps at SS | `make flat-timing`, `make flat-timing-eco` |
+| top setup and hold slack, extracted | 0 | +12.9 ps, +5.8 ps | +15.0 ps, +5.9 ps | sign-off `slack` |
+| flat setup and hold slack across the levels | 0 | +12.9 ps (SS), +1.2 ps (FF) | +15.0 ps (SS), +1.1 ps (FF) | `make flat-timing`, `make flat-timing-eco` |
 | static IR drop, lane / setup | 0.5% | 0.246% / 0.288% | 0.246% / as base | sign-off `ir` |
-| static IR drop, top | 2.5% (3.0% over the levels) | 1.81% (2.10% with a partition's) | 1.81% in EB6 (sum not run) | sign-off `ir`, `make check-targets` |
-| port-register skew (SS), lane / setup / top | 47.15 ps | 45.5 ps / 31.4 ps / 30.5 ps | 45.4 ps / as base / 28.9 ps (EB6) | sign-off `clocks` |
-| clock-pin slew at TT, lane / setup / top | 60 ps | 29.3 ps / 48.2 ps / 52.1 ps | 29.3 ps / as base / 52.1 ps (EB6) | sign-off `clocks` |
-| signal slew at SS | 320 ps | no pin over at any level | no pin over (EB6) | sign-off `electrical` |
-| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers after each ECO round | 0 markers after the ECO round (EB6) | the flow's route and ECO stages |
-| DRC beyond a stock block's classes | 0 | lane 0, setup 0, top 0 | lane 0, top 0 (EB6) | sign-off `drc` |
+| static IR drop, top | 2.5% (3.0% over the levels) | 1.81% (2.10% with a partition's) | 1.81% (sum over the levels not run) | sign-off `ir`, `make check-targets` |
+| port-register skew (SS), lane / setup / top | 47.15 ps | 45.5 ps / 31.4 ps / 30.5 ps | 45.4 ps / as base / 28.9 ps | sign-off `clocks` |
+| clock-pin slew at TT, lane / setup / top | 60 ps | 29.3 ps / 48.2 ps / 52.1 ps | 29.3 ps / as base / 52.1 ps | sign-off `clocks` |
+| signal slew at SS | 320 ps | no pin over at any level | no pin over | sign-off `electrical` |
+| top global route and detailed route | 0 overflow, 0 markers | 0 overflow, 0 markers after each ECO round | 0 markers after the functional ECO and after the ECO round | the flow's route and ECO stages |
+| DRC beyond a stock block's classes | 0 | lane 0, setup 0, top 0 | lane 0, top 0 | sign-off `drc` |
 | die outline | 2:1 L with the notch, at most 112,000 um2 | 449.28 x 224.64 um, 100,926 um2 | the same (`[frozen]` check) | sign-off `placement`, `frozen` |
 | starting utilization, lane / setup | 44%, 52% | 43.83%, 52.01% | not run (floorplan frozen) | `make check-targets` |
 | plain channel width, top | 10 um | 4.35 um | not run (floorplan frozen) | `make check-targets` |
 | SLVT share | 25% of cells | lane 7.33%, setup 7.63%, top 0.40% | not run | `make check-targets` |
-| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | lane 2 of 2, setup 2 of 2, top 12 of 12 in EB6 (`runs/excerpts/checks_eco_EB6.txt`) | `make scan-shift` |
-| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | lane 5 of 5, setup 3 of 3, top 6 of 6 known in EB6 | `make reset-four-state` |
-| ECO A margin at the normalize stage | 500 ps | 755.9 ps, 184.7 um2 free | | `make eco-margins-dwe_lane` on C6's lane |
-| ECO equivalence to the patched RTL | proved | | lane proved (C6), top proved (EB6) | sign-off `equiv` |
+| scan shift through every chain | every chain | lane 2 of 2, setup 2 of 2, top 12 of 12 (with the partitions' chains) | lane 2 of 2, setup 2 of 2, top 12 of 12 (`runs/excerpts/checks_eco_C7.txt`) | `make scan-shift` |
+| four-state reset | no unknown control output | lane 5 of 5, setup 3 of 3, top 6 of 6 known | lane 5 of 5, setup 3 of 3, top 6 of 6 known | `make reset-four-state` |
+| ECO A margin at the normalize stage | 500 ps | 755.9 ps, 184.7 um2 free | | `make eco-margins-dwe_lane` on C6's lane, which C7 repeats |
+| ECO equivalence to the patched RTL | proved | | lane and top proved | sign-off `equiv` |
 | ECO disturbance, lane master | 300 cells added or moved | | 69 added, 0 moved | sign-off `frozen` and `goals` |
-| ECO disturbance, top | 300 cells added or moved | | 285 added, 0 moved, 164 removed, 0 resized (EB6) | sign-off `frozen` and `goals` |
-| sign-off verdict | `SIGNOFF PASS` | lane, setup and top PASS (28, 28 and 29 checks) | ECO lane PASS (29 checks; C6, and again in EB6), ECO top PASS (30 checks, EB6) | `make signoff` |
+| ECO disturbance, top | 300 cells added or moved | | 285 added, 0 moved, 164 removed, 0 resized | sign-off `frozen` and `goals` |
+| sign-off verdict | `SIGNOFF PASS` | lane, setup and top PASS (28, 28 and 29 checks) | ECO lane and ECO top PASS (29 and 30 checks) | `make signoff` |
 
 Sign-off figures are in `runs/signoff.csv`, the run table is
 `runs/runs.rst` and key report lines are in `runs/excerpts/`. The account of
@@ -86,43 +83,42 @@ how each level reached sign-off is in `runs/history.rst`.
 
 ## Status
 
-Release 1.1 is open, and release 1.0's base revision at `185073d` (run C2)
-is still the only signed-off design. The table's figures come from runs C6
-(`4fa4762`) and EB6 (`3be6027`, with the records of `8698ed4`).
+Release 1.1 is signed off at `f678ffb` (run C7). Every figure in the table
+comes from C7, and `signoff/pending` is empty.
 
-- **Base revision: signed off in C6.** One `make signoff` from a clean
-  checkout of `4fa4762` gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`,
-  `dwe_top`, `dwe_lane_eco` and `dwe_top_eco` against the limits of release
-  1.1, power goals included, and the project's checks passed on the base
-  revision (`runs/clean_signoff.rst`, C6; `runs/excerpts/signoff_C6.txt`).
-- **ECO revision: passes in EB6, not yet in a clean run.** In C6 the ECO
-  revision's flat timing failed by 29.2 ps at SS, on the core reset
-  register `u_reset_control.setup_rst_n` into lane 3's
-  `u_tags.read_enable[1]`: ECO B's buffers for that register's new loads
-  stood 80 um away, so its output net and the inverter's after it carried
-  the wire. The functional ECO now places such a buffer at the frozen
-  driver, and gives one to every frozen net whose load the ECO raises by 4
-  fF or more, or whose frozen slack is under 200 ps
-  (`flow/dwe_top/functional_eco_options.tcl`). EB6 applied ECO B again on
-  C6's base top with it, in C6's build: the ECO lane and ECO top give
-  `SIGNOFF PASS`, ECO B adds 285 cells (limit 300), and flat timing (+15.0
-  ps at SS, +65.6 ps on that path; +1.1 ps at FF), scan shift and the
-  four-state reset pass (`runs/excerpts/signoff_EB6.txt`,
-  `runs/excerpts/checks_eco_EB6.txt`). The miss stays in `signoff/pending`
-  until a clean run passes.
-- **Release 1.1 needs one clean run of the current commit**: `make -j4
-  ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff` from
-  a fresh clone, about 5.5 hours, then `make views` and the release mark
-  here. Until then the release is not marked.
-- **Views.** `make views` built both revisions' views from C6, and the ECO
-  revision's again after EB6; the abstract notch check and every resolved
-  SDC passed (`runs/excerpts/views_C6.txt`, `runs/excerpts/views_EB6.txt`).
+- **Both revisions: signed off in C7.** One `make -j4 ROUTE_THREADS=12
+  SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff` from a clean checkout
+  of `f678ffb` gave `SIGNOFF PASS` at `dwe_lane`, `dwe_setup`, `dwe_top`,
+  `dwe_lane_eco` and `dwe_top_eco` against the limits of release 1.1, power
+  goals included. Every step of the recipe exited 0: the project's checks
+  passed on the base revision (scan shift, four-state reset, flat timing,
+  check-targets) and on the ECO revision (flat timing +15.0 ps at SS and
+  +1.1 ps at FF, scan shift, four-state reset). ECO B added 285 cells and
+  moved none (limit 300), and both ECO levels are proved equivalent to the
+  patched RTL (`runs/excerpts/signoff_C7.txt`,
+  `runs/excerpts/checks_eco_C7.txt`).
+- **The ECO revision's flat timing.** The core reset register's new loads
+  from ECO B go behind a buffer placed at the register, and so does every
+  frozen net whose load the ECO raises by 4 fF or more, or whose frozen
+  slack is under 200 ps (`flow/dwe_top/functional_eco_options.tcl`). The
+  core reset into lane 3 meets +65.6 ps at SS.
+- **Views.** `make views` built both revisions' views from C7; the
+  abstract notch check and every resolved SDC passed
+  (`runs/excerpts/views_C7.txt`).
+- **Thin margins, met but close:** setup's hold +1.2 ps; the lane's
+  port-register skew 45.5 ps against 47.15 ps; flat hold through a partition
+  pin +1.4 ps (base) and +1.1 ps (ECO); ECO B's 285 cells against 300, where
+  the functional ECO's wire estimate (0.2 fF per um of half-perimeter) reads
+  a one-load net at 4 to 5 fF that the extraction puts under 0.5 fF, so it
+  buffers more nets than it needs. ECO A (lane) has no shared-net options;
+  its largest added wire on a frozen net is 1.45 fF (C6).
 - **ECO scripts.** Every ECO step is part of the flow (`flow/eco/`,
   `flow/common/eco.tcl`); there are no separate ECO or metal-change scripts
   or patches outside it.
 
-Release 1.0's ECO revision also failed the project's flat timing (33.0 ps
-at SS, `runs/history.rst`). Power and the macros' timing before and after
+Release 1.0's ECO revision, and that of C6, an earlier clean run of
+release 1.1, failed the project's flat timing (33.0 and 29.2 ps at SS,
+`runs/history.rst`). Power and the macros' timing before and after
 the SRAM clock gating are in `runs/power.rst`.
 
 ## Tools
@@ -184,9 +180,8 @@ lane with its floorplan check, and `signoff run --early` at every level.
 
 Release 1.0 was built on this machine with
 `make -j3 ROUTE_THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_SIDE_THREADS=4 signoff`
-in 4 h 37 min. C6 took 5 h 29 min, its partitions with `-j3` and the rest
-with `-j4`, so that the top's layout does not wait behind the partitions'
-sign-off runs.
+in 4 h 37 min. Release 1.1's run C7 used `-j4` and took 5 h 35 min, so that
+the top's layout does not wait behind the partitions' sign-off runs.
 
 `build/` is scratch. Every stage is redone when the content of its inputs
 changes, except the two functional ECO steps (`flow/eco/eco_flow.mk`), which
